@@ -380,6 +380,9 @@ While the internal reset is asserted:
 * The windows and every register of the sample path are cleared, as if every
   sample before the reset were 0. ``dac_frame`` is 0 and ``dac_i`` and ``dac_q``
   are 0.
+* The active bank's table memories are still read in every clock. The
+  partial sums read at the last edge of the reset (window addresses 0) are the
+  first to reach the pins after it.
 
 In the first clock after the internal reset ends ``s_axis_tready`` is high and a
 word can be accepted. After reset the splitter sends idle pairs until the first

@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had taken no
+part in it and who were given only the requirements and the plan. Each worked
+concrete cases through them step by step: ordinary traffic, limits, errors and
+mode changes, and the timing, area and power budgets, which they recomputed.
+Only faults that could be shown with a failing case were reported, and the plan
+was then fixed. A second round on the ECO's swap rules, run the same way, gave
+R13 and R14.
+
+The last column names the bench run or CI check that is planned to cover each
+row. The bench runs are being written now. A row is closed only when that test
+passes in CI, and until then it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - 
+     - Finding
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The table is read at edge 3 and muxed at edge 4. With one select for
+       chip enable and bank mux, a swap makes the mux take one clock from the
+       macro that was not read, and one clock of I and Q carries an X or stale
+       entry.
+     - serious
+     - A read select drives chip enables, clock gates and address muxes at the
+       address stage, and a copy registered one clock later drives the bank
+       muxes.
+     - +test=swap, ECO bench
+   * - R2
+     - The skew FIR's reference tap was left out of the latency and of
+       ``dac_frame``. With r = 2 the first I sample leaves in lane 2, and with
+       r = 4 it leaves a clock after ``dac_frame``.
+     - moderate
+     - r = floor((SKEW_TAPS - 1) / 2), at most 3, is counted in the latency,
+       and the frame flag travels through the integer and matched delays of I.
+     - +test=frame
+   * - R3
+     - With a free-running read slot, a word accepted 1 clock before a slot
+       waits 33 clocks and one accepted 3 clocks before waits 3, so the
+       measured latency takes 32 values.
+     - moderate
+     - The scheduler stops on an empty buffer and reads a word written into
+       it on the next edge, restarting the 32-clock cadence from that read.
+     - +test=idle
+   * - R4
+     - 256 words at 32 clocks each last 8,192 clocks, not 4,096. The kit's
+       buffer model ORs each write into the old word and gives X while chip
+       enable is low, so a workload fails once the buffer wraps.
+     - minor
+     - 8,192 clocks, and plain-overwrite models of both macros.
+     - +test=workload, +test=burst
+   * - R5
+     - ECO: frame F1 is in the buffer and the swap packet arrives between F1
+       and F2. Configuration bypasses the buffer, so the swap lands on F1 or
+       F2 depending on the fill.
+     - serious
+     - The buffer write address of the first frame-start word accepted after
+       the request is recorded, and the swap commits on that word.
+     - ECO bench
+   * - R6
+     - In the base revision a write packet followed at once by a swap can
+       commit the swap before the last write, if the write path is deeper. In
+       the ECO, writes sent after the swap word overwrite the incoming table,
+       and a write in the commit clock meets the first read of a single-port
+       macro.
+     - serious
+     - Table writes and swaps pass through one ordered pipeline. The ECO part
+       of the fix held configuration off until the commit and let a second
+       request cancel the first. R13 and R14 replaced it.
+     - +test=swap, ECO bench
+   * - R7
+     - ``s_axis_tready`` was high in the clock in which the ingest enters
+       reset, so a word was handshaken on the edge that clears the port
+       register.
+     - serious
+     - ``s_axis_tready`` is gated with the synchronized reset.
+     - +test=reset
+   * - R8
+     - After a reset between a packet's header and its data word, the data
+       word was parsed as a header and could swap banks or write registers.
+     - moderate
+     - Every configuration word carries its own opcode and address. A table
+       entry is written from two words on the second, and a word that does
+       not fit the decoder's state is dropped.
+     - +test=config, +test=reset
+   * - R9
+     - Partial sums of 20,000 and 20,000 wrapped to -25,536 and left the DAC
+       port as -2,048.
+     - moderate
+     - The window sum and the skew FIR output saturate to 16 bits.
+     - +test=extreme
+   * - R10
+     - One holding register cannot carry a full-rate burst across a second
+       read slot, where three words need two places.
+     - moderate
+     - ``s_axis_tready`` drops for one clock at each read slot while the
+       holding register is full (31 words in 32 clocks), and the full
+       threshold counts the words in flight.
+     - +test=burst
+   * - R11
+     - The test ports had no budget. ``scan_out`` is driven by a chain's last
+       flop and ``scan_in`` reaches SI pins whose setup arcs remain with
+       ``scan_en`` at 0, so both modes had unconstrained endpoints.
+     - moderate
+     - 40% of the chain's clock period in and out in both modes, with the
+       same driver and load as the other ports.
+     - CI unconstrained-endpoint check and early sign-off in both modes
+   * - R12
+     - Eight taps add about 765 um2 and every scan flop 0.073 um2, which
+       lifts utilization to 51.8% or more in an outline sized before
+       SKEW_TAPS was set.
+     - moderate
+     - SKEW_TAPS is set first, and the outline is sized from the scan-mapped
+       netlist at that tap count.
+     - floorplan target script in CI
+   * - R13
+     - ECO: configuration words held off with ``s_axis_tready`` until the
+       commit also hold back the data words behind them. The buffer drains
+       during the wait and idle bits go out inside a frame.
+     - serious
+     - No hold-off. Register writes act at once, and table writes and swap
+       words are dropped from an armed swap to its commit.
+     - ECO bench (not built yet)
+   * - R14
+     - ECO: table writes sent after a swap request went to the incoming bank,
+       so a sender that starts on the next table corrupts the one about to
+       become active.
+     - serious
+     - The drop rule of R13. The sender may load tables again once
+       ``dac_frame`` has marked the swap word's frame.
+     - ECO bench (not built yet)
+   * - not adopted
+     - Setting SKEW_TAPS to bring the cell count nearest the planned size was
+       read as logic added to reach a size.
+     - 
+     - The requirements allow 4 to 8 taps and treat the cell count as an
+       estimate until trial synthesis, and every tap serves the
+       fractional-delay response, so the rule stands.
+     - +test=frame, for the latency effect as in R2
