@@ -29,7 +29,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=config", "+test=swap", "+test=frame", "+test=idle",
+                 "+test=burst", "+test=reset", "+test=extreme", "+test=mbus", "+test=model"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/anatase_model.py",
