@@ -366,15 +366,19 @@ Reset
 ``mod_rst_n`` is asynchronous at the pin and enters the block through a
 two-flop synchronizer. The internal reset is asserted in the clocks after the
 second edge at which the pin is sampled low, and ends after the second edge at
-which it is sampled high. Every register of the ``mod_clk`` domain is cleared
-synchronously while it is asserted. The minimum reset pulse is 4 periods of
-``mod_clk``. A shorter pulse may be missed.
+which it is sampled high. Every register of the ``mod_clk`` domain is cleared at
+each edge at which the internal reset is asserted, so the outputs below take
+their reset values from the first such edge on. In the first clock of the
+internal reset only ``s_axis_tready`` changes. The minimum reset pulse is 4
+periods of ``mod_clk``. A shorter pulse may be missed.
 
 While the internal reset is asserted:
 
 * ``s_axis_tready`` is low, so no word is accepted.
 * The buffer is emptied, the scheduler stops and any pending table half is
-  discarded. Words accepted before the reset that have not left are lost.
+  discarded. Words accepted before the reset that have not left are lost. A
+  table entry whose high half was accepted in the three clocks before the first
+  reset edge may or may not be written.
 * The configuration registers take their reset values and bank 0 becomes
   active. Table contents are kept.
 * The windows and every register of the sample path are cleared, as if every

@@ -1,6 +1,6 @@
 // OQPSK modulator block with the memory bus pass-through.
 module anatase_mod #(
-  parameter int SKEW_TAPS = 6
+  parameter int SKEW_TAPS = 8
 ) (
   input  logic         mod_clk,
   input  logic         mod_rst_n,

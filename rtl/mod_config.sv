@@ -1,6 +1,6 @@
 // Configuration word decoder, register file and table write port.
 module mod_config #(
-  parameter int SKEW_TAPS = 6
+  parameter int SKEW_TAPS = 8
 ) (
   input  logic                      clk,
   input  logic                      reset,

@@ -1,6 +1,6 @@
 // Fractional-delay FIR on Q with the matched delay on I.
 module mod_skew_fir #(
-  parameter int SKEW_TAPS = 6
+  parameter int SKEW_TAPS = 8
 ) (
   input  logic                    clk,
   input  logic                    rst,

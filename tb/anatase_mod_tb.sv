@@ -3,7 +3,7 @@
 module anatase_mod_tb;
 
   // The design is built with its default SKEW_TAPS, and this copy must stay equal to it
-  localparam int SKEW_TAPS = 6;
+  localparam int SKEW_TAPS = 8;
   localparam int REF_TAP = (SKEW_TAPS - 1) / 2;
 
   localparam int BUFFER_WORDS = 256;
