@@ -1,0 +1,98 @@
+lassign $argv out_dir skew_taps vt_list threads
+if {$out_dir eq "" || ![string is integer -strict $skew_taps] || $vt_list eq ""
+        || ![string is integer -strict $threads]} {
+    puts stderr "usage: gatesyn tools/synth.tcl OUT_DIR SKEW_TAPS \"LVT RVT ...\" THREADS"
+    exit 2
+}
+file mkdir $out_dir
+
+set_thread_count $threads
+
+# LIBRARIES
+
+# The first file sets the time unit (ps), so the macros' views in ns come last.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt $vt_list {
+    read_liberty [list \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+read_liberty [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib]
+
+# Cells barred
+# Every flop must have a scan twin (DFFHQNx1-3 become SDFHx1-3 after the
+# floorplan), so flops with a Q pin, a set or clear, a falling edge and latches
+# are barred. Scan flops come only from the layout. The platform's own bars on
+# the weakest sizes stay, as the layout keeps them too.
+# FAx1 is barred because its weak outputs made the carry-save trees of the skew
+# FIR miss mod_clk by 434 ps after placement, against 179 ps without it.
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx*
+    SDFH* SDFL* FAx1_*
+}
+
+# Each scan output gets a tie cell of its own, which the layout replaces by
+# the chain's last flop.
+set_tie_cells -per_port
+
+# DESIGN
+
+set design [open design.json]
+set json [read $design]
+close $design
+if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $json -> file_list]} {
+    puts stderr "design.json lists no files"
+    exit 1
+}
+set sources [regexp -all -inline {[^\s",]+} $file_list]
+
+read_rtl -top anatase_mod -parameter SKEW_TAPS=$skew_taps $sources
+
+# Registers keep their names and are neither joined nor dropped, so the
+# register-by-register check of the netlist against the RTL can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CONSTRAINTS
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Port budgets count from the mean clock arrival at the port registers, so the
+# tree's depth must not be charged to the ports as gatesyn does by default.
+set_clock_latency 0 [all_clocks]
+
+# SYNTHESIS
+
+# The estimate aims at 85% of the period. The placed netlist lost up to 260 ps
+# against the estimate on the wide fan-outs of the FIR and the matrix, which
+# the layout buffers.
+set_layout_estimate -figures {aim 0.85}
+synthesize -stages $out_dir/stages
+
+# REPORTS
+
+# gatesyn prints its reports, so make keeps the log and the section lines
+# below let scripts/netlist_figures find them.
+puts "SECTION results"
+report_results
+puts "SECTION cells"
+report_cell_usage -flat
+puts "SECTION estimate"
+report_estimate -path_count 4
+set clock_outputs {
+    mod_clk {s_axis_tready dac_*}
+    bus_clk {mbus_out*}
+}
+dict for {clock outputs} $clock_outputs {
+    set ends [concat [all_registers -clock $clock -data_pins] [get_ports $outputs]]
+    puts "SECTION paths $clock"
+    report_checks -path_delay max -to $ends -path_count 5
+}
+puts "SECTION end"
+
+write_netlist $out_dir/anatase_mod.v

@@ -1,0 +1,75 @@
+# THREADS
+# Every tool runs on a fixed number of threads so that runs repeat exactly.
+THREADS := 4
+
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# LIBERTY
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_libs = $(patsubst %,$(KIT_LIB_DIR)/asap7sc7p5t_%, \
+	INVBUF_$(1)_SS_nldm_220122.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz AO_$(1)_SS_nldm_211120.lib.gz \
+	OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib)
+MACRO_LIBS := $(KIT_LIB_DIR)/fakeram7_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+# SYNTHESIS
+SYNTH_VT ?= LVT RVT
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/anatase_mod.v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+SYNTH_LOG := $(SYNTH_DIR)/synth.log
+
+STAMP_FILES_synth = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+STAMP_VALUES_synth = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(SYNTH_VT)" THREADS=$(THREADS)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_STAGES) $(SYNTH_NETLIST)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) >$(SYNTH_LOG) 2>&1 \
+		|| { tail -n 40 $(SYNTH_LOG); exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(SYNTH_LOG) || true
+
+# LAYOUT
+# The layout stages in flow/layout.mk run their scripts as $(PNR) SCRIPT.
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# SIMULATOR
+# Every test of the testbench, in four states
+FOUR_STATE_DIR := $(BUILD)/poppy
+POPPY = poppy sim -f sim/rtl.f $(BENCH_FILES) --top $(BENCH_TOP) --threads $(THREADS) \
+	--build-threads $(THREADS) --cache $(FOUR_STATE_DIR)/cache
+
+.PHONY: poppy
+poppy: bench-taps $(addprefix poppy-,$(SIM_TESTS))
+	@echo "poppy: $(words $(SIM_TESTS)) tests passed"
+
+poppy-%: FORCE
+	mkdir -p $(FOUR_STATE_DIR)
+	$(POPPY) --seed 1 +test=$* >$(FOUR_STATE_DIR)/$*.log 2>&1 \
+		|| { tail -n 20 $(FOUR_STATE_DIR)/$*.log; exit 1; }
+	scripts/bench_passed $(FOUR_STATE_DIR)/$*.log
+
+# EQUIVALENCE
+# eqcheck refuses paths through a link and inputs in its working folder, so it
+# runs in the real folder behind build/eq with its inputs one folder below.
+# Layout may take any threshold flavour, so all three are read.
+EQ_DIR := $(BUILD)/eq
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt))) $(MACRO_LIBS)
+EQ_LIB_LIST = $(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))
+
+eq: $(SYNTH_NETLIST) FORCE
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	@echo "gatesyn ref: $(EQ_DIR)/in/ref.v from the RTL at SKEW_TAPS $(SKEW_TAPS)"
+	@gatesyn ref --top anatase_mod $(addprefix --lib ,$(EQ_LIBS)) -G SKEW_TAPS=$(SKEW_TAPS) \
+		--remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/ref.v \
+		--findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) >$(EQ_DIR)/ref.log 2>&1 \
+		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	@if grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(EQ_DIR)/in/ref.findings; then \
+		echo "the RTL holds values that need golden_x: dont_care in the job"; exit 1; fi
+	scripts/drop_port $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
+	@sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@THREADS@|$(THREADS)|" tools/eqcheck/anatase_mod.yaml \
+		>$(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml >run.log 2>&1; status=$$?; \
+		grep -E 'Verdict|diagnosis' run.log; \
+		echo "eqcheck exit $$status on $(EQ_NETLIST)"; exit $$status; }
