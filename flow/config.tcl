@@ -1,0 +1,108 @@
+# PATHS
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} { set platform_dir $::env(PLATFORM_DIR) }
+set netlist_file $root/build/synth/anatase_mod.v
+if {[info exists ::env(LAYOUT_NETLIST)]} { set netlist_file [file normalize $::env(LAYOUT_NETLIST)] }
+set sdc_file $root/constraints/func.sdc
+if {[info exists ::env(LAYOUT_SDC)]} { set sdc_file [file normalize $::env(LAYOUT_SDC)] }
+set results_dir $root/build/layout
+if {[info exists ::env(LAYOUT_RESULTS)]} { set results_dir [file normalize $::env(LAYOUT_RESULTS)] }
+set top anatase_mod
+set threads 4
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef $platform_dir/lef/fakeram_256x64.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                       OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                       SEQ_${vt}_SS_nldm_220123.lib] {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
+    }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# DESIGN OBJECTS
+set table_macro fakeram7_128x64
+set buffer_macro fakeram_256x64
+set table_rails {u_shape_i u_shape_q}             ;# north row first
+set table_windows {{u_w0b0 u_w0b1} {u_w1b0 u_w1b1}} ;# facing pairs, west to east
+set bank_instance u_bank
+set west_units {u_ingest u_config u_ebuf u_split}
+set east_units {u_skew u_iqcomp}
+set async_inputs {mod_rst_n}
+set scan_enable scan_en
+set clock_gate_master ICGx1_ASAP7_75t_R
+
+# FLOORPLAN
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set target_utilization 0.50
+set utilization_tolerance 0.02
+set aspect_ratio 2.0                 ;# width over height
+set aspect_tolerance 0.1
+set core_margin 2.16                 ;# die edge to core, keeps pins clear of the straps
+set macro_halo 1.08
+set channel_density 0.55
+set hold_buffers_per_input 5
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set mux_master AO22x1_ASAP7_75t_R
+set scan_flop_master SDFHx1_ASAP7_75t_R
+set band_density 0.55
+set bank_eco_area 30.0               ;# um2 kept free for the bank swap ECO
+set bank_density 0.35
+set zone_density 0.50
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.5
+set side_pin_pitch 0.48
+set west_pins {s_axis_* mod_clk mod_rst_n scan_*}
+set east_pins {dac_*}
+set south_pins {mbus_in* bus_clk}
+set north_pins {mbus_out*}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+# Global routing holds back more of the lower layers, where the detailed
+# router loses tracks to cell pins and to the macro pins at the channel mouths.
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# PLACEMENT
+set place_density 0.62
+set port_buffer_master BUFx3_ASAP7_75t_R
+
+# SCAN
+set scan_chains {
+    mod_clk {0 1 2 3 4 5 6 7}
+    bus_clk {8 9}
+}
+
+# REPORT
+set report_paths 20
+set slvt_limit 0.28

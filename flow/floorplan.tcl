@@ -1,0 +1,382 @@
+source [file join [file dirname [info script]] config.tcl]
+source $root/flow/common.tcl
+set_thread_count $threads
+
+read_libraries
+read_verilog $netlist_file
+link_design $top
+read_constraints
+
+source $root/flow/scan_swap.tcl
+
+# OUTLINE
+# Utilization counts every cell of the scan-mapped netlist and the macros.
+# Taps, port buffers and repair come on top of it.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+set cell_area [instance_area $cells]
+set macro_area [instance_area $macros]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set row_pairs [expr {round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
+set core_height [expr {2 * $row_pairs * $row_height}]
+set core_sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: %d cells %.1f um2, %d macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, aspect %.3f" \
+    [llength $cells] $cell_area [llength $macros] $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $tracks_script
+
+# CHANNEL WIDTHS
+# A channel between facing table macros holds the bank mux and its register
+# for the 64 read bits of one window, and room for hold buffers on every input
+# of both macros, since the macro inputs want 50 ps of hold.
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { fail "no master $name" }
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+proc macro_pin_counts {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} continue
+        if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
+    }
+    list $inputs $outputs
+}
+
+proc snap_up {value step} {
+    expr {$step * ceil($value / $step - 1e-6)}
+}
+
+proc snap_down {value step} {
+    expr {$step * floor($value / $step + 1e-6)}
+}
+
+set hold_area [master_area $hold_buffer_master]
+set register_bit_area [expr {[master_area $mux_master] + [master_area $scan_flop_master]}]
+set table_master [$db findMaster $table_macro]
+set table_width [microns [$table_master getWidth]]
+set table_height [microns [$table_master getHeight]]
+lassign [macro_pin_counts $table_master] table_inputs table_outputs
+set channel_cells [expr {2 * $table_inputs * $hold_buffers_per_input * $hold_area + $table_outputs * $register_bit_area}]
+set channel [snap_up [expr {2 * $macro_halo + $channel_cells / ($table_height * $channel_density)}] $site_width]
+puts [format "channel: 2 x %d inputs x %d hold buffers x %.4f um2 + %d read bits x %.4f um2 = %.1f um2,\
+    at %.0f%% over %.1f um plus 2 x %.2f um halo: %.3f um" $table_inputs $hold_buffers_per_input $hold_area \
+    $table_outputs $register_bit_area $channel_cells [expr {100 * $channel_density}] $table_height $macro_halo $channel]
+
+# The ingest logic stands between the stream pins and the buffer's pin edge,
+# with hold buffers on the buffer's inputs.
+set units [cells_by_unit]
+set buffer_master [$db findMaster $buffer_macro]
+set buffer_width [microns [$buffer_master getWidth]]
+set buffer_height [microns [$buffer_master getHeight]]
+lassign [macro_pin_counts $buffer_master] buffer_inputs buffer_outputs
+set ingest_area [instance_area [unit_cells $units u_ingest]]
+set front_cells [expr {$buffer_inputs * $hold_buffers_per_input * $hold_area + $ingest_area}]
+set front [snap_up [expr {$macro_halo + $front_cells / ($buffer_height * $channel_density)}] $site_width]
+puts [format "buffer front: %d inputs x %d hold buffers + %.1f um2 of ingest = %.1f um2, at %.0f%% over %.1f um plus halo: %.3f um" \
+    $buffer_inputs $hold_buffers_per_input $ingest_area $front_cells [expr {100 * $channel_density}] $buffer_height $front]
+
+# ZONES
+set west_area [instance_area [unit_cells $units $west_units]]
+set buffer_block [expr {($buffer_width + 2 * $macro_halo) * ($buffer_height + 2 * $macro_halo)}]
+set west_width [expr {max(($west_area / $zone_density + $buffer_block) / $core_height, $front + $buffer_width + $macro_halo)}]
+set west_width [snap_up $west_width $site_width]
+set pair_width [expr {2 * $table_width + $channel}]
+set tables_x [expr {$west_width + $macro_halo}]
+set tables_end [expr {$tables_x + 2 * $pair_width + 2 * $macro_halo}]
+set east_width [expr {$core_width - $tables_end - $macro_halo}]
+set east_area [instance_area [unit_cells $units $east_units]]
+puts [format "zones: west %.2f um (%.1f um2 of cells), tables %.2f to %.2f um, east %.2f um (%.1f um2 of cells, %.0f%% of its area)" \
+    $west_width $west_area $tables_x $tables_end $east_width $east_area [expr {100 * $east_area / ($east_width * $core_height)}]]
+if {$east_width < 0.2 * $core_width} { fail "east zone too narrow ($east_width um)" }
+
+# BUS BANDS
+set stage1 [port_registers "mbus_in*" in]
+set stage2 [port_registers "mbus_out*" out]
+set bus_bits [dict size $stage1]
+if {$bus_bits != [dict size $stage2]} { fail "bus stages differ: $bus_bits in, [dict size $stage2] out" }
+set band_width [expr {$tables_end - $tables_x}]
+set band_cells [expr {$bus_bits * ([master_area $scan_flop_master] + $hold_area)}]
+set band_height [snap_up [expr {$band_cells / ($band_density * $band_width)}] $row_height]
+puts [format "bus bands: %d bits, %.1f um2 at %.0f%% over %.2f um: %.2f um high" \
+    $bus_bits $band_cells [expr {100 * $band_density}] $band_width $band_height]
+
+# MACROS
+# Offsets are snapped so that the macro pins fall on M4 tracks (48 nm).
+set track_step 0.048
+proc place_fixed {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+# pdngen centres the first M5 strap of each pitch on the offset, and the
+# second one strap and a space later.
+proc under_strap {x margin} {
+    global m5_strap core_margin
+    dict with m5_strap {
+        set into [expr {fmod($x - $core_margin - $offset + 1000 * $pitch, $pitch)}]
+        foreach centre [list 0 [expr {$width + $spacing}] $pitch] {
+            if {abs($into - $centre) < $width / 2 + $margin} { return 1 }
+        }
+    }
+    return 0
+}
+
+# The macros' supply pins stop 48 nm inside the outline, and an M5 strap
+# across such an end gets no via. Each macro group moves by whole sites until
+# no strap crosses a pin end.
+proc strap_clear {x spans} {
+    foreach {left span} $spans {
+        foreach end [list [expr {$x + $left + 0.048}] [expr {$x + $left + $span - 0.048}]] {
+            if {[under_strap $end 0.01]} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc clear_position {x spans step} {
+    for {set tries 0} {$tries < 100} {incr tries} {
+        if {[strap_clear $x $spans]} { return $x }
+        set x [expr {$x + $step}]
+    }
+    fail "no position near $x keeps the macro pins clear of the straps"
+}
+
+set south_row_y [snap_up [expr {$core_margin + $band_height + $macro_halo}] $track_step]
+set north_row_y [snap_down [expr {$core_margin + $core_height - $band_height - $macro_halo - $table_height}] $track_step]
+set middle [expr {$north_row_y - $south_row_y - $table_height - 2 * $macro_halo}]
+puts [format "table rows: south at %.3f um, north at %.3f um, %.2f um of logic between them" $south_row_y $north_row_y $middle]
+# Table rows
+set pair_spans [list 0 $table_width [expr {$table_width + $channel}] $table_width]
+set pair_x {}
+set x [expr {$core_margin + $tables_x}]
+foreach pair $table_windows {
+    set x [clear_position $x $pair_spans $site_width]
+    lappend pair_x $x
+    set x [expr {$x + $pair_width + 2 * $macro_halo}]
+}
+foreach rail $table_rails row_y [list $north_row_y $south_row_y] {
+    foreach pair $table_windows x $pair_x {
+        lassign $pair west_window east_window
+        place_fixed [macro_instance $table_macro $rail/$west_window] $x $row_y MY
+        place_fixed [macro_instance $table_macro $rail/$east_window] [expr {$x + $table_width + $channel}] $row_y R0
+    }
+}
+set tables_x [expr {[lindex $pair_x 0] - $core_margin}]
+set tables_end [expr {[lindex $pair_x end] + $pair_width - $core_margin}]
+
+# Buffer macro
+set buffer_inst ""
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $buffer_macro} { set buffer_inst $inst }
+}
+if {$buffer_inst eq ""} { fail "no $buffer_macro instance" }
+set buffer_x [snap_down [expr {$core_margin + $west_width - $macro_halo - $buffer_width}] $site_width]
+set buffer_x [clear_position $buffer_x [list 0 $buffer_width] -$site_width]
+set buffer_y [snap_down [expr {$core_margin + ($core_height - $buffer_height) / 2}] $track_step]
+place_fixed $buffer_inst $buffer_x $buffer_y R0
+
+foreach inst $macros {
+    if {[$inst getPlacementStatus] ne "FIRM"} { fail "macro [$inst getName] not placed" }
+}
+
+# REGIONS
+# The bus bands and the bank select are exclusive, so that other logic keeps
+# out of the bus stages and the bank select keeps whitespace for the ECO.
+proc make_fence {name type x1 y1 x2 y2 insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts { $group addInst $inst }
+    puts [format "%s %s: %.2f %.2f %.2f %.2f um, %d cells, %.1f um2" [string tolower $type] $name $x1 $y1 $x2 $y2 \
+        [llength $insts] [instance_area $insts]]
+}
+
+# Bus bands
+set band_x1 [expr {$core_margin + $tables_x}]
+set band_x2 [expr {$core_margin + $tables_end}]
+make_fence bus_stage1 EXCLUSIVE $band_x1 $core_margin $band_x2 [expr {$core_margin + $band_height}] [dict values $stage1]
+make_fence bus_stage2 EXCLUSIVE $band_x1 [expr {$core_margin + $core_height - $band_height}] $band_x2 \
+    [expr {$core_margin + $core_height}] [dict values $stage2]
+
+# Bank select
+set bank_cells [unit_cells $units $bank_instance]
+if {![llength $bank_cells]} { fail "no cells under $bank_instance" }
+set bank_side [expr {sqrt(([instance_area $bank_cells] + $bank_eco_area) / $bank_density)}]
+set bank_height [snap_up $bank_side [expr {2 * $row_height}]]
+set bank_width [snap_up $bank_side $site_width]
+set bank_x [snap_down [expr {$core_margin + ($tables_x + $tables_end - $bank_width) / 2}] $site_width]
+set bank_y [snap_down [expr {$core_margin + ($core_height - $bank_height) / 2}] [expr {2 * $row_height}]]
+make_fence bank_select EXCLUSIVE $bank_x $bank_y [expr {$bank_x + $bank_width}] [expr {$bank_y + $bank_height}] $bank_cells
+
+# The bank mux and register of each window stay in the channel between the
+# window's macros, next to their read pins. These regions are inclusive, so
+# that hold buffers and address logic can join them later.
+proc read_cone {macros} {
+    set found {}
+    set queue {}
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [list [$iterm getNet] 0] }
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || $inst in $found} continue
+            if {[is_flop $inst]} {
+                if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+                continue
+            }
+            if {$depth >= 3} continue
+            lappend found $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$depth + 1}]] }
+            }
+        }
+    }
+    return $found
+}
+
+foreach rail $table_rails row_y [list $north_row_y $south_row_y] {
+    foreach pair $table_windows {
+        lassign $pair west_window east_window
+        set west [macro_instance $table_macro $rail/$west_window]
+        set east [macro_instance $table_macro $rail/$east_window]
+        set x1 [expr {[microns [[$west getBBox] xMax]] + $macro_halo}]
+        set x2 [expr {[microns [[$east getBBox] xMin]] - $macro_halo}]
+        make_fence ${rail}_${west_window} INCLUSIVE $x1 $row_y $x2 [expr {$row_y + $table_height}] [read_cone [list $west $east]]
+    }
+}
+
+# PINS
+proc pin_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+        }
+    }
+    return $names
+}
+
+proc bus_order {names} {
+    lsort -command {apply {{a b} {
+        regexp {\[(\d+)\]} $a -> i
+        regexp {\[(\d+)\]} $b -> j
+        expr {$i - $j}
+    }}} $names
+}
+
+# South and north: mbus_in[k] and mbus_out[k] share an x on M5, over the table
+# rows, clear of the M5 straps so that each bit runs straight through.
+set free_tracks {}
+for {set x [expr {0.012 + $track_step * ceil(($band_x1 - 0.012) / $track_step)}]} {$x <= $band_x2} {set x [expr {$x + $track_step}]} {
+    if {[under_strap $x 0.036]} continue
+    lappend free_tracks $x
+}
+set south_names [bus_order [pin_names mbus_in*]]
+set north_names [bus_order [pin_names mbus_out*]]
+set middle_bit [expr {[llength $south_names] / 2}]
+set south_names [linsert $south_names $middle_bit bus_clk]
+set slots [llength $south_names]
+if {[llength $free_tracks] < $slots} { fail "[llength $free_tracks] M5 tracks for $slots bus pins" }
+set pin_size [list 0.024 $pin_length]
+for {set i 0} {$i < $slots} {incr i} {
+    set x [lindex $free_tracks [expr {round($i * ([llength $free_tracks] - 1) / double($slots - 1))}]]
+    set name [lindex $south_names $i]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x [expr {$pin_length / 2}]] -pin_size $pin_size
+    if {$name eq "bus_clk"} continue
+    set bit [expr {$i < $middle_bit ? $i : $i - 1}]
+    place_pin -pin_name [lindex $north_names $bit] -layer $pin_layer_vertical \
+        -location [list $x [expr {$die_height - $pin_length / 2}]] -pin_size $pin_size
+}
+
+# West and east on M4 slots
+set side_pins {}
+for {set y [expr {0.012 + $track_step * ceil(($core_margin - 0.012) / $track_step)}]} \
+    {$y <= $core_margin + $core_height} {set y [expr {$y + $side_pin_pitch}]} {
+    lappend side_pins $y
+}
+set taken {}
+proc take_slot {want} {
+    global side_pins taken
+    set best -1
+    foreach y $side_pins index [lsearch -all $side_pins *] {
+        if {$index in $taken} continue
+        if {$best < 0 || abs($y - $want) < abs([lindex $side_pins $best] - $want)} { set best $index }
+    }
+    if {$best < 0} { fail "west edge is out of pin slots" }
+    lappend taken $best
+    lindex $side_pins $best
+}
+
+# Stream, clock and reset in front of the buffer
+set west_list [concat [bus_order [pin_names s_axis_tdata*]] s_axis_tvalid s_axis_tlast \
+    [bus_order [pin_names s_axis_tuser*]] s_axis_tready mod_clk mod_rst_n $scan_enable]
+set west_y [expr {$core_margin + ($core_height - [llength $west_list] * $side_pin_pitch) / 2}]
+foreach name $west_list {
+    place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$pin_length / 2}] [take_slot $west_y]] \
+        -pin_size [list $pin_length 0.024]
+    set west_y [expr {$west_y + $side_pin_pitch}]
+}
+
+# The chains of the bus clock run along the two bands, those of mod_clk in
+# even bands of the height between them, lowest chain lowest.
+foreach {clock chains} $scan_chains {
+    set chain_height [expr {($core_height - 2 * $band_height) / [llength $chains]}]
+    foreach chain $chains index [lsearch -all $chains *] {
+        if {$clock eq "bus_clk"} {
+            set want [expr {$index == 0 ? $core_margin + $band_height / 2 : $core_margin + $core_height - $band_height / 2}]
+        } else {
+            set want [expr {$core_margin + $band_height + ($index + 0.5) * $chain_height}]
+        }
+        foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+            place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$pin_length / 2}] [take_slot $want]] \
+                -pin_size [list $pin_length 0.024]
+        }
+    }
+}
+
+# DAC bus
+set east_list [concat [bus_order [pin_names dac_q*]] dac_frame [bus_order [pin_names dac_i*]]]
+set east_pitch [expr {$core_height / [llength $east_list]}]
+foreach name $east_list index [lsearch -all $east_list *] {
+    set y [expr {$core_margin + ($index + 0.5) * $east_pitch}]
+    set y [expr {0.012 + $track_step * round(($y - 0.012) / $track_step)}]
+    place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$die_width - $pin_length / 2}] $y] \
+        -pin_size [list $pin_length 0.024]
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { fail "port [$bterm getName] has no pin" }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+write_db $results_dir/1_floorplan.odb
