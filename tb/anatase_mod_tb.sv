@@ -845,7 +845,7 @@ module anatase_mod_tb;
     ready_seen = current_busy && (s_axis_tready === 1'b1);
   end
 
-  // TEST HELPERS
+  // STIMULUS AND CHECK TASKS
   task automatic clocks(input int count);
     repeat (count) @(model_step);
   endtask

@@ -1,0 +1,118 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+CONFIG := signoff/anatase_mod.toml
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# DESIGN
+design_key = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))')
+RTL_FILES := $(call design_key,["files"])
+BENCH_TOP := $(call design_key,["bench"]["top"])
+BENCH_FILES := $(call design_key,["bench"]["files"])
+RTL_DEFAULT_TAPS := $(shell sed -n 's/^ *parameter int SKEW_TAPS = \([0-9]*\).*/\1/p' rtl/anatase_mod.sv)
+SKEW_TAPS ?= $(RTL_DEFAULT_TAPS)
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+ifeq ($(strip $(SKEW_TAPS)),)
+$(error no SKEW_TAPS default found in rtl/anatase_mod.sv)
+endif
+
+# Bench runs, one for each test of the testbench
+SIM_TESTS ?= $(shell sed -n 's/^ *"\([a-z_]*\)": test_[a-z_]*();.*/\1/p' tb/anatase_mod_tb.sv)
+
+.PHONY: all tools synth count-cells bench-taps sim bench floorplan place eq early check-floorplan picture ci clean FORCE
+all: synth
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds a hash of its inputs' contents, so a
+# new checkout with new dates redoes nothing that did not change. A stage
+# NAME lists its inputs in STAMP_FILES_NAME and settings in STAMP_VALUES_NAME.
+# The inputs are prerequisites of the stamp too, so that under make -j an
+# input made by an earlier stage is hashed only once it is complete.
+.SECONDEXPANSION:
+$(STAMPS)/%.sha: $$(STAMP_FILES_$$*) FORCE
+	@scripts/stamp $@ $(STAMP_VALUES_$*) -- $(STAMP_FILES_$*)
+
+FORCE:
+
+# OpenROAD draws the pictures
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+include tools/tools.mk
+include flow/layout.mk
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+	scripts/netlist_figures $(SYNTH_NETLIST) --log $(SYNTH_LOG) --json $(SYNTH_DIR)/figures.json
+
+count-cells: synth
+	scripts/count_cells runs/synth_cells.csv $(SKEW_TAPS) $(SYNTH_DIR)/figures.json
+
+# SIMULATION
+# The testbench keeps its own copy of SKEW_TAPS, so it runs only at the RTL default.
+SIM_DIR := $(BUILD)/sim
+SIM_BINARY := $(SIM_DIR)/obj/V$(BENCH_TOP)
+STAMP_FILES_sim = sim/rtl.f $(shell cat sim/rtl.f) $(BENCH_FILES)
+
+bench-taps: FORCE
+	@test "$(SKEW_TAPS)" = "$(RTL_DEFAULT_TAPS)" || \
+		{ echo "the testbench is built for SKEW_TAPS $(RTL_DEFAULT_TAPS), not $(SKEW_TAPS)"; exit 1; }
+
+$(SIM_BINARY): $(STAMPS)/sim.sha
+	rm -rf $(SIM_DIR)/obj
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) -Mdir $(SIM_DIR)/obj --top-module $(BENCH_TOP) \
+		-f sim/rtl.f $(BENCH_FILES) >$(SIM_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+
+sim-%: $(SIM_BINARY) bench-taps FORCE
+	$(SIM_BINARY) +test=$* >$(SIM_DIR)/$*.log 2>&1 || { tail -n 20 $(SIM_DIR)/$*.log; exit 1; }
+	scripts/bench_passed $(SIM_DIR)/$*.log
+
+sim: $(addprefix sim-,$(SIM_TESTS))
+	@echo "sim: $(words $(SIM_TESTS)) tests passed"
+
+bench: bench-taps
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# LAYOUT CHECKS
+# The layout stages come from flow/layout.mk, which names its last netlist.
+EQ_NETLIST = $(PLACED_NETLIST)
+eq: $(EQ_NETLIST)
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+picture: $(LAYOUT_DIR)/place.png
+	@echo "picture: $(LAYOUT_DIR)/place.png"
+
+# TOOLS
+OPEN_TOOLS := signoff openroad verilator
+
+tools:
+	@for command in $(TOOL_COMMANDS) $(OPEN_TOOLS); do \
+		command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
+
+# CI
+# The steps run in order and the first failure stops the run.
+CI_STEPS := tools bench place eq early check-floorplan
+
+ci:
+	@for step in $(CI_STEPS); do \
+		start=$$SECONDS; \
+		$(MAKE) --no-print-directory $$step || exit 1; \
+		echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(BUILD)/signoff $(STAMPS)
