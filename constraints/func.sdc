@@ -92,3 +92,14 @@ set_input_delay {*}$bus_edge -min 0 -add_delay [get_ports scan_en]
 # synchronizer resolves a change that meets the clock edge.
 set_max_delay -ignore_clock_latency $mod_period -from [get_ports mod_rst_n]
 set_false_path -hold -from [get_ports mod_rst_n]
+
+# TEST ENABLE IN THE LAYOUT
+
+# The layout stages leave scan_en free. Its input delay is then given against
+# both clocks, and each budget also reaches the other clock's flops, where the
+# timer pairs the two asynchronous clocks at their worst alignment. Each chain
+# takes scan_en against its own clock only, so the cross pairs are cut.
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+    set_false_path -from [get_clocks bus_clk] -through [get_ports scan_en] -to [get_clocks mod_clk]
+    set_false_path -from [get_clocks mod_clk] -through [get_ports scan_en] -to [get_clocks bus_clk]
+}
