@@ -204,3 +204,42 @@ Signals route on M2 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and
 M8 and M9 above for the block's supply pins. Static IR drop is held to 2% per
 rail at SS, with 1.2 mW on each table macro and 0.6 mW on the buffer. SLVT cells
 stay at or below 28% of the placed cells, fill, decap and taps aside.
+
+Size
+----
+
+The requirements estimate about 50,000 cells and leave ``SKEW_TAPS`` between 4
+and 8 to be set after a trial synthesis. Synthesis at SS with flops that have
+scan twins, and with the kit's one-size full adder barred for speed, gave
+(``runs/synth_cells.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SKEW_TAPS``
+     - Cells
+     - Cell area
+     - With scan flops
+   * - 4
+     - 32,521
+     - 4,657 um2
+     - 5,010 um2
+   * - 6
+     - 37,658
+     - 5,404 um2
+     - 5,773 um2
+   * - 8
+     - 43,655
+     - 6,255 um2
+     - 6,650 um2
+
+Eight taps come nearest the estimate, so ``SKEW_TAPS`` is 8 and r is 3. The
+block stays about 13% below 50,000 with every tap in, so we correct the planned
+size to about 44,000 cells plus the nine macros. The design is not padded to
+reach the estimate.
+
+With 6,650 um2 of cells after the scan swap and 3,592 um2 of macros, 50%
+utilization asks for a core of 20,480 um2. At 2:1 that is a core of
+202.8 x 101.0 um inside a die of 207.1 x 105.3 um (floorplan log of commit
+1bee354). The outline is fixed at RTL freeze, once the last RTL changes for
+timing are in.
