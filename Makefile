@@ -81,7 +81,7 @@ sim: $(addprefix sim-,$(SIM_TESTS))
 	@echo "sim: $(words $(SIM_TESTS)) tests passed"
 
 bench: bench-taps
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
 # LAYOUT CHECKS
 # The layout stages come from flow/layout.mk, which names its last netlist.

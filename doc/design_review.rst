@@ -6,12 +6,12 @@ part in it and who were given only the requirements and the plan. Each worked
 concrete cases through them step by step: ordinary traffic, limits, errors and
 mode changes, and the timing, area and power budgets, which they recomputed.
 Only faults that could be shown with a failing case were reported, and the plan
-was then fixed. A second round on the ECO's swap rules, run the same way, gave
+was then fixed. A second reading of the plan, on the ECO's swap rules, gave
 R13 and R14.
 
-The last column names the bench run or CI check that is planned to cover each
-row. The bench runs are being written now. A row is closed only when that test
-passes in CI, and until then it stays open.
+The last column names the bench run or CI check that covers each row. Every
+row but R5, R13 and R14 is covered by a test that passes in CI. Those three,
+and the ECO part of R1 and R6, wait for the ECO revision's bench.
 
 .. list-table::
    :header-rows: 1
