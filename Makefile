@@ -29,7 +29,7 @@ endif
 # Bench runs, one for each test of the testbench
 SIM_TESTS ?= $(shell sed -n 's/^ *"\([a-z_]*\)": test_[a-z_]*();.*/\1/p' tb/anatase_mod_tb.sv)
 
-.PHONY: all tools synth count-cells bench-taps sim bench floorplan place eq early check-floorplan picture ci clean FORCE
+.PHONY: all tools synth count-cells bench-taps sim bench cases model-test floorplan place eq early check-floorplan picture ci clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -83,6 +83,22 @@ sim: $(addprefix sim-,$(SIM_TESTS))
 bench: bench-taps
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
+# REFERENCE MODEL
+# The tables and the stream case in tests/cases are generated and committed;
+# model-test checks that the committed files equal a fresh generation.
+MODEL_DIR := $(BUILD)/model
+
+cases:
+	python3 model/rrc_tables.py --out tests/cases
+	python3 model/anatase_model.py --out tests/cases --skew-taps $(SKEW_TAPS)
+
+model-test:
+	python3 model/test_model.py
+	rm -rf $(MODEL_DIR)/cases
+	python3 model/rrc_tables.py --out $(MODEL_DIR)/cases
+	python3 model/anatase_model.py --out $(MODEL_DIR)/cases --skew-taps $(SKEW_TAPS)
+	diff -r tests/cases $(MODEL_DIR)/cases
+
 # LAYOUT CHECKS
 # The layout stages come from flow/layout.mk, which names its last netlist.
 EQ_NETLIST = $(PLACED_NETLIST)
@@ -104,7 +120,7 @@ tools:
 
 # CI
 # The steps run in order and the first failure stops the run.
-CI_STEPS := tools bench place eq early check-floorplan
+CI_STEPS := tools model-test bench place eq early check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \
