@@ -1134,6 +1134,18 @@ module anatase_mod_tb;
     clocks(700);
     write_register(REG_OFFSET_Q, 16'h0);
 
+    // cut packets on the entries that the fill patterns reach, then both banks read there
+    packet_cuts();
+    fill_level = 3;
+    for (int round = 0; round < 2; round++) begin
+      for (int pattern = 1; pattern <= 6; pattern++) begin
+        fill_pattern = pattern;
+        clocks(200);
+      end
+      swap_banks();
+    end
+    fill_pattern = 0;
+
     // random packets on the entries that the alternating data patterns reach
     decoder_fuzz(160);
     for (int round = 0; round < 2; round++) begin
@@ -1240,6 +1252,66 @@ module anatase_mod_tb;
     send(entry_word(OP_HIGH, 0, 0, 7'd16, 32'h0300_0400), 2'b01);
     send(entry_word(OP_HIGH, 0, 0, 7'd16, 32'h6000_6000), 2'b01);
     flush();
+  endtask
+
+  // Apart from the two whole entries, every high half here must be dropped,
+  // so the entries keep their known contents. Half of the cases leave the
+  // stream idle before the high half, because a decoder that forgets a cut
+  // while no word is accepted passes the back-to-back cases.
+  task automatic packet_cuts();
+    logic [31:0] half [24];
+    foreach (half[index])
+      half[index] = {random_sum(12000), random_sum(12000)};
+    fill_level = 0;
+
+    // cut, then idle clocks before the high half
+    send(entry_word(OP_LOW, 0, 0, 7'd0, half[0]), 2'b01, 1'b1);
+    idle_then_high(0, 0, 7'd0, half[1], 0);
+    send(entry_word(OP_LOW, 0, 1, 7'd127, half[2]), 2'b01);
+    send(entry_word(OP_LOW, 0, 1, 7'd127, half[3]), 2'b00);  // data word shaped like a low half
+    idle_then_high(0, 1, 7'd127, half[4], 1);
+    send(entry_word(OP_LOW, 1, 0, 7'd42, half[5]), 2'b01);
+    write_register(REG_OFFSET_Q, 16'h0);
+    idle_then_high(1, 0, 7'd42, half[6], 2);
+    write_entry(1, 1, 7'd85, {half[7], half[8]});
+    idle_then_high(1, 1, 7'd85, half[9], 0);
+    send(entry_word(OP_LOW, 0, 0, 7'd127, half[10]), 2'b01);
+    send(entry_word(8'h07, 0, 0, 7'd127, half[10]), 2'b01);
+    idle_then_high(0, 0, 7'd127, half[11], 4);
+    send(entry_word(OP_LOW, 0, 1, 7'd0, half[12]), 2'b01);
+    send(entry_word(OP_HIGH, 0, 1, 7'd1, half[13]), 2'b01);
+    idle_then_high(0, 1, 7'd0, half[13], 1);
+    send(entry_word(OP_LOW, 1, 0, 7'd85, half[14]), 2'b01);
+    send(entry_word(OP_LOW, 1, 0, 7'd85, half[15]), 2'b01, 1'b1);
+    idle_then_high(1, 0, 7'd85, half[16], 0);
+
+    // cut, with the high half right behind
+    send(entry_word(OP_LOW, 1, 1, 7'd42, half[17]), 2'b01);
+    send(entry_word(OP_LOW, 1, 1, 7'd42, half[17]), 2'b00);
+    send(entry_word(OP_HIGH, 1, 1, 7'd42, half[18]), 2'b01);
+    send(entry_word(OP_LOW, 0, 0, 7'd85, half[19]), 2'b01);
+    write_register(REG_OFFSET_Q, 16'h0);
+    send(entry_word(OP_HIGH, 0, 0, 7'd85, half[19]), 2'b01);
+    write_entry(0, 1, 7'd42, {half[20], half[21]});
+    send(entry_word(OP_HIGH, 0, 1, 7'd42, half[22]), 2'b01);
+    send(entry_word(OP_LOW, 1, 0, 7'd0, half[23]), 2'b01, 1'b1);
+    send(entry_word(OP_HIGH, 1, 0, 7'd0, half[23]), 2'b01);
+    send(entry_word(OP_LOW, 1, 1, 7'd127, half[0]), 2'b01);
+    send(entry_word(8'h07, 1, 1, 7'd127, half[0]), 2'b01);
+    send(entry_word(OP_HIGH, 1, 1, 7'd127, half[1]), 2'b01);
+
+    // a swap between the halves, so a wrong write lands in the other bank
+    send(entry_word(OP_LOW, 0, 1, 7'd85, half[2]), 2'b01);
+    swap_banks();
+    idle_then_high(0, 1, 7'd85, half[3], 2);
+    flush();
+  endtask
+
+  task automatic idle_then_high(input bit rail, input bit window, input logic [6:0] entry, input logic [31:0] half,
+                                input int idle);
+    flush();
+    clocks(idle);
+    send(entry_word(OP_HIGH, rail, window, entry, half), 2'b01);
   endtask
 
   task automatic test_swap();
