@@ -134,14 +134,16 @@ module mod_iqcomp (
   // MATRIX, PER LANE AND RAIL
   // Rail 0 is dac_i with gains ii and iq, rail 1 is dac_q with gains qi and
   // qq. Stage 1 forms the rows and the first carry-save levels, stage 2 the
-  // last level and the final adder, stage 3 the saturation.
+  // last level, stage 3 the final adder and the saturation.
   logic [1:0][3:0][11:0] clipped;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     for (genvar rail = 0; rail < 2; rail++) begin : g_rail
       logic [WIDTH-1:0] products [ROWS];
       logic [WIDTH-1:0] held [HELD_ROWS];
-      logic [14:0]      total;
+      logic [14:0]      low_sum;
+      logic [14:0]      upper [2];      // bits 28:14 of the two last rows
+      logic             low_carry;
       logic [14:0]      rounded;
       logic [25:0]      bias;
 
@@ -196,21 +198,28 @@ module mod_iqcomp (
         end
       end
 
-      // Final adder
+      // Carry of the dropped bits
       // Bits below 14 are dropped by the shift and only their carry is kept.
-      assign total = 15'((g_level[LEVELS].rows[0] + g_level[LEVELS].rows[1]) >> 14);
+      assign low_sum = 15'(g_level[LEVELS].rows[0][13:0]) + 15'(g_level[LEVELS].rows[1][13:0]);
 
       always_ff @(posedge clk) begin
         if (rst) begin
           for (int row = 0; row < HELD_ROWS; row++) begin
             held[row] <= '0;
           end
-          rounded <= '0;
+          upper[0] <= '0;
+          upper[1] <= '0;
+          low_carry <= 1'b0;
         end else begin
           held <= g_level[EARLY_LEVELS].rows;
-          rounded <= total;
+          upper[0] <= g_level[LEVELS].rows[0][WIDTH-1:14];
+          upper[1] <= g_level[LEVELS].rows[1][WIDTH-1:14];
+          low_carry <= low_sum[14];
         end
       end
+
+      // Final adder
+      assign rounded = upper[0] + upper[1] + 15'(low_carry);
 
       // Saturation to 12 bits
       logic fits;

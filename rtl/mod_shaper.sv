@@ -23,6 +23,7 @@ module mod_shaper (
   logic        macro_clk [2][2];
   logic [63:0] read_data [2][2];
   logic [63:0] partial [2];
+  logic [3:0][16:0] total;          // window sums before saturation
 
   // TABLE ADDRESS STAGE
 
@@ -121,6 +122,9 @@ module mod_shaper (
   end
 
   // WINDOW SUM
+  // Synthesis builds this sum as a ripple adder, and the two partial
+  // registers stand in channels some 45 um apart. The sum is registered at
+  // 17 bits and saturated on its way to the next stage.
 
   function automatic logic [15:0] sat16(input logic [16:0] value);
     if (value[16] != value[15]) begin
@@ -131,11 +135,17 @@ module mod_shaper (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      window_sum <= '0;
+      total <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        window_sum[16 * p +: 16] <= sat16({partial[0][16 * p + 15], partial[0][16 * p +: 16]} + {partial[1][16 * p + 15], partial[1][16 * p +: 16]});
+        total[p] <= {partial[0][16 * p + 15], partial[0][16 * p +: 16]} + {partial[1][16 * p + 15], partial[1][16 * p +: 16]};
       end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      window_sum[16 * p +: 16] = sat16(total[p]);
     end
   end
 

@@ -41,10 +41,11 @@ module mod_skew_fir #(
     return levels;
   endfunction
 
-  // Six carry-save levels fit stage 1 behind the Booth select. The others
-  // go to stage 2 with the final adder.
+  // Five carry-save levels fit stage 1 behind the Booth select and the wide
+  // fan-out of the digits and samples. Stage 2 takes the other levels and the
+  // carry out of the dropped bits, stage 3 the final adder and saturation.
   localparam int LEVELS = levels_to_two(ROWS);
-  localparam int EARLY_LEVELS = (LEVELS - 1 < 6) ? LEVELS - 1 : 6;
+  localparam int EARLY_LEVELS = (LEVELS - 1 < 5) ? LEVELS - 1 : 5;
   localparam int HELD_ROWS = rows_after(ROWS, EARLY_LEVELS);
 
   // Each partial product row carries its sign bit inverted. This constant
@@ -160,13 +161,15 @@ module mod_skew_fir #(
 
   // Q FILTER, PER LANE
   // Stage 1 forms the rows and the first carry-save levels, stage 2 the
-  // last levels and the final adder, stage 3 the saturation.
+  // last levels, stage 3 the final adder and the saturation.
   logic [3:0][15:0] clipped;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [WIDTH-1:0] products [ROWS];
     logic [WIDTH-1:0] held [HELD_ROWS];
-    logic [20:0]      total;
+    logic [10:0]      low_sum;
+    logic [20:0]      upper [2];      // bits 30:10 of the two last rows
+    logic             low_carry;
     logic [20:0]      rounded;
 
     // Partial product rows
@@ -218,21 +221,28 @@ module mod_skew_fir #(
       end
     end
 
-    // Final adder
+    // Carry of the dropped bits
     // Bits below 10 are dropped by the shift and only their carry is kept.
-    assign total = 21'((g_level[LEVELS].rows[0] + g_level[LEVELS].rows[1]) >> 10);
+    assign low_sum = 11'(g_level[LEVELS].rows[0][9:0]) + 11'(g_level[LEVELS].rows[1][9:0]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         for (int row = 0; row < HELD_ROWS; row++) begin
           held[row] <= '0;
         end
-        rounded <= '0;
+        upper[0] <= '0;
+        upper[1] <= '0;
+        low_carry <= 1'b0;
       end else begin
         held <= g_level[EARLY_LEVELS].rows;
-        rounded <= total;
+        upper[0] <= g_level[LEVELS].rows[0][WIDTH-1:10];
+        upper[1] <= g_level[LEVELS].rows[1][WIDTH-1:10];
+        low_carry <= low_sum[10];
       end
     end
+
+    // Final adder
+    assign rounded = upper[0] + upper[1] + 21'(low_carry);
 
     // Saturation to 16 bits
     logic fits;
