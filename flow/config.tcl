@@ -26,7 +26,9 @@ foreach vt {RVT LVT SLVT} {
 lappend slow_libs $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# Clock inverters stay out of the data paths. Repair had put a CKINVDCx16 on a
+# scan chain, which the chain trace, written for BUF, HB and INV cells, missed.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* CKINVDC*}
 
 # DESIGN OBJECTS
 set table_macro fakeram7_128x64
@@ -95,6 +97,7 @@ set m8_m9_cut_pitch 0.114
 
 # PLACEMENT
 set place_density 0.62
+set place_setup_margin 80            ;# ps kept for the clock tree and the routes
 set port_buffer_master BUFx3_ASAP7_75t_R
 
 # SCAN

@@ -48,6 +48,7 @@ join_band "mbus_out*" out
 global_placement -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $results_dir/3_3_place_faults.rpt} message]} {
     fail "placement is illegal: $message"
