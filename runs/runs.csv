@@ -3,3 +3,9 @@ p001,before 9f56ffb (SKEW_TAPS 6; FAx1 allowed),place,-434.2,-99000,326.8,,,,,29
 p002,p001 with the cross-clock scan_en pairs cut,place,-184.2,-11200,289.1,,,,,29360,7.6,FIR stage 1 through chains of FAx1 cells
 p003,9f56ffb (SKEW_TAPS 6; FAx1 barred; scan_en pairs not cut),place,-128.1,,326.9,,,,,37658,,wide fan-out of u_align.q_out into the FIR
 p004,cec2329 (SKEW_TAPS 8; scan_en pairs not cut),place,-88.8,-6210.5,330.8,,0,,,43655,7.7,FIR stage 2 final adder; window sum
+p005,d6ab830 (RTL and flow as committed; scan_en pairs cut),place,-33.7,-115.9,306.9,,0,,6948.4,43655,4.7,FIR stage 1: digit and sample fan-out and six carry-save levels
+p006,p005 with FIR stage 1 at five carry-save levels; FIR and matrix adders in stage 3; window sum saturated after its register,place,-3.4,-3.4,290.1,,0,,7221.2,44306,7.5,one FIR stage 1 end; no timing repair yet
+p007,p006 with repair_timing at a 40 ps setup margin,place,56.7,0,279.4,,0,,7180.3,44306,4.7,FIR and matrix stage 1 at the margin
+p008,p007 at an 80 ps margin,place,100.6,0,290.9,,0,,7191.0,44306,5.4,0.15% more cell area than p007
+p009,p008 with the window sums in a packed array,place,96.3,0,281.2,,0,,7164.8,44218,5.6,floorplan check failed: CKINVDCx16 on scan chain 1
+p010,p009 with CKINVDC cells barred from the layout,place,95.5,0,283.1,,0,,7172.4,44218,5.7,FIR and matrix stage 1 worst; sim eq early and floorplan check pass
