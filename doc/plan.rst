@@ -234,12 +234,13 @@ scan twins, and with the kit's one-size full adder barred for speed, gave
      - 6,650 um2
 
 Eight taps come nearest the estimate, so ``SKEW_TAPS`` is 8 and r is 3. The
-block stays about 13% below 50,000 with every tap in, so we correct the planned
+block stays about 12% below 50,000 with every tap in, so we correct the planned
 size to about 44,000 cells plus the nine macros. The design is not padded to
 reach the estimate.
 
-With 6,650 um2 of cells after the scan swap and 3,592 um2 of macros, 50%
-utilization asks for a core of 20,480 um2. At 2:1 that is a core of
-202.8 x 101.0 um inside a die of 207.1 x 105.3 um (floorplan log of commit
-1bee354). The outline is fixed at RTL freeze, once the last RTL changes for
-timing are in.
+The pipelines were then rebalanced for placed timing (``runs/002_placement_timing.rst``),
+which added 472 flops. At commit 77ca497 synthesis gives 44,218 cells and
+6,828 um2 after the scan swap. With 3,592 um2 of macros, 50% utilization asks
+for a core of 20,839 um2, which at 2:1 is 204.2 x 102.1 um inside a die of
+208.5 x 106.4 um (floorplan log). The outline is fixed at RTL freeze, once the
+last RTL changes for timing are in.

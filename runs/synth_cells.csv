@@ -5,3 +5,4 @@ skew_taps,cells,area_um2,scan_area_um2,commit
 6,37658,5403.7,5773.1,65fba9e+changes
 7,40757,5815.1,6198.1,65fba9e+changes
 8,43655,6254.9,6650.3,65fba9e+changes
+8,44218,6398.0,6827.8,77ca497+changes
