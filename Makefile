@@ -49,6 +49,8 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 include tools/tools.mk
 include flow/layout.mk
+include tools/checks_tools.mk
+include scripts/checks.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -131,4 +133,4 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(BUILD)/signoff $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(BUILD)/signoff $(STAMPS)

@@ -1,0 +1,51 @@
+# OWN CHECKS
+# Scan shift through every chain, unknown control outputs after reset, and the
+# SLVT share of the placed cells. The four-state runs take their command line
+# from four_state_run in tools/checks_tools.mk.
+CHECKS_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DEF ?= $(PLACED_DEF)
+SLVT_LIMIT_PCT := 28
+MODEL_FILES := $(wildcard models/*.sv)
+four_state_command = $(if $(four_state_run),$(call four_state_run,$(1),$(2)),$(error the four-state checks need four_state_run from tools/checks_tools.mk))
+
+.PHONY: checks scan-shift xcheck xcheck-rtl xcheck-netlist slvt-share
+checks: scan-shift xcheck slvt-share
+
+# CELL MODELS
+# Written from the SS Liberty of every flavour. The Liberty gives the clock
+# gate no function, so its model comes from models/ with the macros.
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(call kit_libs,$(vt)))
+
+$(CELL_MODELS): $(CELL_LIBERTY) scripts/checks.mk
+	mkdir -p $(CHECKS_DIR)
+	yosys -q -l $(CHECKS_DIR)/cells.log \
+		-p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part'
+	mv $@.part $@
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
+	scripts/scan_shift.py $(CHECK_NETLIST) --cells $(CELL_MODELS) --work $(SCAN_DIR) \
+		--simulator "$(call four_state_command,scan_shift_tb,$(SCAN_DIR)/files.f)"
+
+# UNKNOWN CONTROL OUTPUTS
+# The RTL runs at its default SKEW_TAPS.
+XCHECK_RTL_DIR := $(CHECKS_DIR)/xcheck_rtl
+XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	scripts/xcheck.py $(shell cat sim/rtl.f) --work $(XCHECK_RTL_DIR) \
+		--simulator "$(call four_state_command,xcheck_tb,$(XCHECK_RTL_DIR)/files.f)"
+
+xcheck-netlist: $(CHECK_NETLIST) $(CELL_MODELS)
+	scripts/xcheck.py $(CELL_MODELS) $(MODEL_FILES) $(CHECK_NETLIST) --work $(XCHECK_NETLIST_DIR) \
+		--simulator "$(call four_state_command,xcheck_tb,$(XCHECK_NETLIST_DIR)/files.f)"
+
+# SLVT SHARE
+slvt-share: $(CHECK_DEF)
+	scripts/slvt_share.py $(CHECK_DEF) --limit $(SLVT_LIMIT_PCT)
