@@ -83,7 +83,7 @@ sim: $(addprefix sim-,$(SIM_TESTS))
 	@echo "sim: $(words $(SIM_TESTS)) tests passed"
 
 bench: bench-taps
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
 # REFERENCE MODEL
 # The tables and the stream case in tests/cases are generated and committed;
