@@ -79,3 +79,79 @@ check-floorplan: $(LAYOUT_DIR)/3_3_place.odb
 		>$(LAYOUT_LOGS)/check_floorplan.log 2>&1; status=$$?; \
 		grep -E '^(MISS|FLOORPLAN CHECK|utilization|core|keep-outs|pin sides|bus pins|macros|chain|scan flops|routing)' \
 		$(LAYOUT_LOGS)/check_floorplan.log; exit $$status
+
+# ROUTING
+# Clock tree with repair after it, global and detailed route, and the final
+# views: database, DEF, netlist, SPEF and GDS. Each stage prints its run time
+# at the end of its log. Detailed routing sets its own thread count.
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/config_route.tcl flow/route_common.tcl
+FINAL_VIEWS = $(addprefix $(LAYOUT_DIR)/6_final.,odb def v spef)
+
+define route_stage
+	mkdir -p $(LAYOUT_LOGS)
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) $(1) >$(LAYOUT_LOGS)/$(2).log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }; \
+		echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/$(2).log
+endef
+
+STAMP_FILES_$(LAYOUT_STAMP)_cts = $(LAYOUT_DIR)/3_3_place.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/cts.tcl
+STAMP_FILES_$(LAYOUT_STAMP)_global_route = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/global_route.tcl
+STAMP_FILES_$(LAYOUT_STAMP)_detail_route = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/detail_route.tcl
+STAMP_FILES_$(LAYOUT_STAMP)_final = $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/final.tcl
+
+$(STAMPS)/$(LAYOUT_STAMP)_cts.sha: $(LAYOUT_DIR)/3_3_place.odb
+$(STAMPS)/$(LAYOUT_STAMP)_global_route.sha: $(LAYOUT_DIR)/4_cts.odb
+$(STAMPS)/$(LAYOUT_STAMP)_detail_route.sha: $(LAYOUT_DIR)/5_1_grt.odb
+$(STAMPS)/$(LAYOUT_STAMP)_final.sha: $(LAYOUT_DIR)/5_2_route.odb
+
+$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/$(LAYOUT_STAMP)_cts.sha
+	$(call route_stage,flow/cts.tcl,4_cts)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/$(LAYOUT_STAMP)_global_route.sha
+	$(call route_stage,flow/global_route.tcl,5_1_grt)
+
+$(LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/$(LAYOUT_STAMP)_detail_route.sha
+	$(call route_stage,flow/detail_route.tcl,5_2_route)
+
+$(FINAL_VIEWS) &: $(STAMPS)/$(LAYOUT_STAMP)_final.sha
+	$(call route_stage,flow/final.tcl,6_final)
+
+# GDS
+# KLayout streams the DEF with the kit's layer map and takes each cell's
+# layout from the kit's GDS. The SRAM macros have no layout and stay empty.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+CELL_GDS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLACK_BOXES = fakeram7_128x64 fakeram_256x64
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
+	mkdir -p $(LAYOUT_LOGS)
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --top anatase_mod --tech $(KIT_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) $(addprefix --black-box ,$(GDS_BLACK_BOXES)) \
+		--out $@ >$(LAYOUT_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/6_gds.log; exit 1; }
+	tail -n 3 $(LAYOUT_LOGS)/6_gds.log
+
+# CLOCK CHECK
+# Insertion delay, skew, port registers and clock slew on the final layout,
+# one session a corner. CLOCK_SLEW_LIMIT, CLOCK_PORT_SHARE and
+# CLOCK_PORT_FLOOR override the limits of flow/config_route.tcl.
+CLOCK_CORNERS := SS FF TT
+
+clock-report: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.spef
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		log=$(LAYOUT_LOGS)/clock_$$corner.log; \
+		CLOCK_CORNER=$$corner CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_PORT_SHARE=$(CLOCK_PORT_SHARE) \
+			CLOCK_PORT_FLOOR=$(CLOCK_PORT_FLOOR) $(LAYOUT_ENV) $(OPENROAD) scripts/clock_report.tcl >$$log 2>&1 || status=1; \
+		sed -n '/^clock /,$$p' $$log | grep -v '^\['; \
+		grep -q '^CLOCK CHECK PASSED' $$log || { status=1; grep -E '^(FAIL|Error)' $$log; }; \
+	done; exit $$status
+
+.PHONY: cts global-route detail-route final gds clock-report layout
+cts: $(LAYOUT_DIR)/4_cts.odb
+global-route: $(LAYOUT_DIR)/5_1_grt.odb
+detail-route: $(LAYOUT_DIR)/5_2_route.odb
+final: $(FINAL_VIEWS)
+gds: $(LAYOUT_DIR)/6_final.gds
+layout: gds clock-report

@@ -1,0 +1,37 @@
+# CORNERS
+set corners {slow SS fast FF}
+set typical_process TT
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_wire_layer M5              ;# clock estimates by M5, not the platform's 51 ohm/um
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_sink_slew 45               ;# ps at SS, aim of the tree at register clock pins
+set clock_cluster_size 20
+set clock_cluster_diameter 30        ;# um
+set table_gate_master ICGx5_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_lead 60              ;# ps at SS, macro clock pins ahead of the flops' mean
+
+# CLOCK CHECK
+set clock_slew_limit 60              ;# ps at TT on register clock pins
+set port_skew_share 0.05             ;# of the period, or the floor if that is larger
+set port_skew_floor 30               ;# ps
+
+# REPAIR AFTER THE TREE
+set setup_margin 0
+set hold_margin 5
+set hold_buffer_percent 20
+
+# DETAILED ROUTE
+set route_threads 8
+set route_iterations 64
+
+# FILL
+# Decaps first, plain fillers for the gaps left. One set a threshold flavour,
+# since a gap takes the implant of its neighbours.
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_masters ${size}_ASAP7_75t_$vt }
+}

@@ -1,0 +1,112 @@
+# CORNERS
+proc corner_libraries {process} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                           OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                           SEQ_${vt}_${process}_nldm_220123.lib] {
+            lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    # The macros have a typical view only, which serves every corner.
+    lappend files $::platform_dir/lib/NLDM/fakeram7_128x64.lib $::platform_dir/lib/NLDM/fakeram_256x64.lib
+}
+
+proc read_corners {} {
+    define_corners {*}[dict keys $::corners]
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    dict for {corner process} $::corners {
+        foreach lib [corner_libraries $process] { read_liberty -corner $corner $lib }
+    }
+}
+
+# After the tree the SDC puts the port budgets on the mean clock arrival.
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+}
+
+proc set_layout_rc {} {
+    source $::rc_script
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# GLOBAL ROUTE
+# The router accepts a route over the adjusted capacity where raw tracks are
+# left, and ends without an error. The total of its last table is read
+# instead, and any overflow stops the stage.
+proc route_globally {report} {
+    tee -variable text [list global_route -verbose -congestion_report_file $report]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
+        fail "global route printed no congestion table"
+    }
+    puts "global route overflow: $overflow"
+    if {$overflow} { fail "global route left an overflow of $overflow" }
+}
+
+# TIMING BY CLOCK
+# Worst and total slack of every clock at every corner, from one path an
+# endpoint. The table goes to the log and to reports/STAGE_timing.rpt.
+proc report_clock_slacks {stage} {
+    file mkdir $::results_dir/reports
+    set report [open $::results_dir/reports/${stage}_timing.rpt w]
+    set header [format "%-8s %-6s %-6s %10s %12s %8s %9s" clock corner check "WNS (ps)" "TNS (ps)" failing endpoints]
+    puts $header
+    puts $report $header
+    foreach clock [dict keys $::scan_chains] {
+        foreach corner [dict keys $::corners] {
+            foreach {check side} {setup max hold min} {
+                tee -quiet -variable text [list report_checks -path_group $clock -corner $corner -path_delay $side \
+                    -group_path_count 1000000 -format end]
+                set slacks [lmap {whole slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] { set slack }]
+                if {![llength $slacks]} { fail "no $check paths reported for $clock at $corner" }
+                set total 0.0
+                set failing 0
+                foreach slack $slacks {
+                    if {$slack < 0} {
+                        set total [expr {$total + $slack}]
+                        incr failing
+                    }
+                }
+                set line [format "%-8s %-6s %-6s %10.1f %12.1f %8d %9d" $clock $corner $check \
+                    [tcl::mathfunc::min {*}$slacks] $total $failing [llength $slacks]]
+                puts $line
+                puts $report $line
+            }
+        }
+    }
+    close $report
+}
+
+# VT MIX
+proc check_slvt_share {} {
+    set placed 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        incr placed
+        if {[string match *_SL $master]} { incr slvt }
+    }
+    set share [expr {double($slvt) / $placed}]
+    puts [format "SLVT cells: %d of %d placed cells, %.1f%% (limit %.0f%%)" $slvt $placed [expr {100 * $share}] [expr {100 * $::slvt_limit}]]
+    if {$share > $::slvt_limit} { fail "SLVT share over its limit" }
+}
+
+# Signal nets with two pins or more and no wire at all
+proc unrouted_nets {} {
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+    }
+    return $open
+}
+
+proc check_legal_placement {stage} {
+    if {[catch {check_placement -verbose -report_file_name $::results_dir/reports/${stage}_placement.rpt} message]} {
+        fail "placement is illegal after $stage: $message"
+    }
+}
