@@ -29,7 +29,7 @@ endif
 # Bench runs, one for each test of the testbench
 SIM_TESTS ?= $(shell sed -n 's/^ *"\([a-z_]*\)": test_[a-z_]*();.*/\1/p' tb/anatase_mod_tb.sv)
 
-.PHONY: all tools synth count-cells bench-taps sim bench cases model-test floorplan place eq early check-floorplan picture ci clean FORCE
+.PHONY: all tools synth count-cells bench-taps sim bench cases model-test signoff sign-off-run floorplan place eq early check-floorplan picture ci clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -111,6 +111,25 @@ early: $(PLACED_DEF)
 
 picture: $(LAYOUT_DIR)/place.png
 	@echo "picture: $(LAYOUT_DIR)/place.png"
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the checks of our own that
+# cover what it does not measure. Every step runs, and any failure fails.
+SIGNOFF_OUT := $(BUILD)/signoff/anatase_mod
+FINAL_NETLIST = $(LAYOUT_DIR)/6_final.v
+FINAL_DEF = $(LAYOUT_DIR)/6_final.def
+SIGNOFF_STEPS := sign-off-run check-floorplan clock-report scan-shift xcheck slvt-share
+
+sign-off-run: $(FINAL_VIEWS) $(LAYOUT_DIR)/6_final.gds $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff: gds
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
+			|| failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
 # TOOLS
 OPEN_TOOLS := signoff openroad verilator

@@ -39,3 +39,5 @@ reason = "asynchronous reset pin, taken into mod_clk through a two-flop synchron
 
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
