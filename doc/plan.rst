@@ -116,6 +116,30 @@ configuration registers, the buffer word register and each table macro. A
 table macro's clock runs while its bank is active or while a table write
 targets it.
 
+Clock trees
+-----------
+
+``mod_clk`` enters at the west edge and clocks about 4,800 flops, 26 clock
+gates and the nine SRAMs. ``bus_clk`` enters at the south edge and clocks the
+1,056 flops of the two bus bands. Both trees are built from the floorplan with
+these choices:
+
+* The SRAM clock pins are taken off the net before the tree is built and hung
+  on the register tree after it. The tree builder would otherwise put the
+  macros on a tree of their own, far earlier than the flops. The SRAMs end up
+  about 60 to 90 ps ahead of the flops at SS, which leaves hold into and out of
+  the macros positive at FF.
+* Each table macro's clock gate stands at the macro's clock pin and is sized
+  up to ICGx5, since ICGx1 gave about 300 ps of slew into the 25 fF pin. The
+  buffer macro gets a clock buffer of its own.
+* The port registers on each edge must sit within 5% of the period or 30 ps of
+  the mean clock arrival. Budgets count from that mean.
+
+Repair follows the tree with the SDC read again, setup at SS and hold at FF
+with both corners loaded. Most hold buffers land on the ``mbus_in`` stage 1
+inputs, where the 500 ps input budget with the 5% derate leaves each bit about
+20 ps short at FF.
+
 Port budgets
 ------------
 
