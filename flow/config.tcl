@@ -87,7 +87,7 @@ set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}  ;# two feeds across every 7 um channel
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}

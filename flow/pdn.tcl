@@ -42,6 +42,47 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# RAILS WITHOUT VIAS
+# pdngen leaves the rail shared by a row cut at the buffer macro's halo and
+# the full row beside it without its M1-M2 via array. Cells on it drew their
+# current along 23 um of M1, which gave 21 mV (3.4%) of static drop at SS. Each
+# such rail gets the array of the same extent that a neighbouring rail has.
+set block [ord::get_db_block]
+foreach net_name [list $power_net $ground_net] {
+    set rails {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M1"} { lappend vias [list $box $via] }
+            } elseif {[[$box getTechLayer] getName] eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list $box $swire]
+            }
+        }
+    }
+    foreach rail $rails {
+        lassign $rail wire swire
+        set fed 0
+        set twin NULL
+        foreach entry $vias {
+            lassign $entry box via
+            if {[$box xMin] < [$wire xMax] && [$box xMax] > [$wire xMin] && [$box yMin] < [$wire yMax] && [$box yMax] > [$wire yMin]} {
+                set fed 1
+                break
+            }
+            if {abs([$box xMin] - [$wire xMin]) <= 100 && abs([$box xMax] - [$wire xMax]) <= 100} { set twin $via }
+        }
+        if {$fed} continue
+        set where [format "%.3f %.3f" [microns [$wire xMin]] [microns [$wire yMin]]]
+        if {$twin eq "NULL"} { fail "$net_name rail at $where has no M1-M2 via and no twin array" }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        odb::dbSBox_create $swire $twin $x $y FOLLOWPIN
+        puts "rail via: $net_name at $where gets [$twin getName]"
+    }
+}
+
 check_supplies
 
 write_db $results_dir/2_pdn.odb
