@@ -155,3 +155,30 @@ detail-route: $(LAYOUT_DIR)/5_2_route.odb
 final: $(FINAL_VIEWS)
 gds: $(LAYOUT_DIR)/6_final.gds
 layout: gds clock-report
+
+# ROUTED PICTURES
+# A picture of the routed layout and a map of the global router's gcell usage.
+# OpenROAD writes the picture as a PPM, which is cut to 256 colours, because
+# its own PNG of the routes runs to about 1 MB at this width.
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl scripts/indexed_png.py
+	mkdir -p $(LAYOUT_LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/final.ppm PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/picture.tcl >$(LAYOUT_LOGS)/6_picture.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_LOGS)/6_picture.log; exit 1; }
+	OPENBLAS_NUM_THREADS=$(THREADS) python3 scripts/indexed_png.py $(LAYOUT_DIR)/final.ppm $@
+	rm $(LAYOUT_DIR)/final.ppm
+
+GCELL_FILES = $(addprefix $(LAYOUT_DIR)/reports/,gcell_usage.csv macros.csv)
+
+$(GCELL_FILES) &: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_COMMON) scripts/gcell_usage.tcl
+	$(call layout_stage,scripts/gcell_usage.tcl,5_1_gcells)
+
+$(LAYOUT_DIR)/congestion.png: $(GCELL_FILES) scripts/congestion_map.py scripts/indexed_png.py
+	python3 scripts/congestion_map.py --usage $(word 1,$(GCELL_FILES)) --macros $(word 2,$(GCELL_FILES)) \
+		--source $(LAYOUT_DIR)/5_1_grt.odb --out $@ >$(LAYOUT_DIR)/reports/congestion.rpt \
+		|| { cat $(LAYOUT_DIR)/reports/congestion.rpt; exit 1; }
+
+.PHONY: final-picture congestion-map
+final-picture: $(LAYOUT_DIR)/final.png
+congestion-map: $(LAYOUT_DIR)/congestion.png
+	@cat $(LAYOUT_DIR)/reports/congestion.rpt

@@ -6,5 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # Cells without the supply grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
