@@ -14,14 +14,20 @@ checks: scan-shift xcheck slvt-share
 
 # CELL MODELS
 # Written from the SS Liberty of every flavour. The Liberty gives the clock
-# gate no function, so its model comes from models/ with the macros.
+# gate no function, so its model comes from models/ with the macros. The
+# layout sizes some clock gates up, so every other size and flavour of the
+# gate gets a copy of that model under its own name.
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(call kit_libs,$(vt)))
+GATE_MODEL := models/ICGx1_ASAP7_75t_R.sv
 
-$(CELL_MODELS): $(CELL_LIBERTY) scripts/checks.mk
+$(CELL_MODELS): $(CELL_LIBERTY) $(GATE_MODEL) scripts/checks.mk
 	mkdir -p $(CHECKS_DIR)
 	yosys -q -l $(CHECKS_DIR)/cells.log \
 		-p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part'
+	for cell in $$(zcat -f $(CELL_LIBERTY) | sed -n 's/^ *cell *( *\(ICG[^ )]*\) *).*/\1/p' | sort -u); do \
+		[ $$cell = $(basename $(notdir $(GATE_MODEL))) ] || sed "s/$(basename $(notdir $(GATE_MODEL)))/$$cell/" $(GATE_MODEL); \
+	done >>$@.part
 	mv $@.part $@
 
 # SCAN SHIFT
