@@ -50,6 +50,7 @@ set target_utilization 0.50
 set utilization_tolerance 0.02
 set aspect_ratio 2.0                 ;# width over height
 set aspect_tolerance 0.1
+set frozen_core {204.174 102.060}     ;# core width and height in um, fixed at RTL freeze (commit 7b45ba0)
 set core_margin 2.16                 ;# die edge to core, keeps pins clear of the straps
 set macro_halo 1.08
 set channel_density 0.55

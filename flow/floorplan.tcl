@@ -26,6 +26,16 @@ set row_pairs [expr {round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))
 set core_height [expr {2 * $row_pairs * $row_height}]
 set core_sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
+
+# The outline is fixed at RTL freeze. A netlist that no longer fills it to
+# the target utilization stops the stage, since the outline must not move.
+if {[llength $frozen_core]} {
+    lassign $frozen_core core_width core_height
+    set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+    if {abs($frozen_utilization - $target_utilization) > $utilization_tolerance} {
+        fail [format "utilization %.2f%% in the frozen core, target %.0f%%" [expr {100 * $frozen_utilization}] [expr {100 * $target_utilization}]]
+    }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: %d cells %.1f um2, %d macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, aspect %.3f" \
