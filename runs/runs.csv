@@ -11,3 +11,6 @@ p009,p008 with the window sums in a packed array,place,96.3,0,281.2,,0,,7164.8,4
 p010,p009 with CKINVDC cells barred from the layout,place,95.5,0,283.1,,0,,7172.4,44218,5.7,FIR and matrix stage 1 worst; sim eq early and floorplan check pass
 r001,placement of cec2329 (p004 state) routed with the first route stages,route,30.9,0,221.9,6.2,0,0,,,,flow proven on an unrepaired placement; hold at FF
 r002,placement of 77583fd (p010) routed,route,32.9,0,223.3,5.6,0,0,7321.5,50076,4.7,sign-off timing +41.7 ps setup at SS and +4.6 ps hold at FF; DRC and LVS pass
+s001,3491a95 whole sign-off (r002 flow rebuilt in build/layout),signoff,,,,,0,0,,,,slack passed; FAIL ir: VDD 3.37% and VSS 2.09% static drop; record missing
+r003,eadee8d rails without M1-M2 vias fixed and M5 straps at 2.7 um,route,19.7,0,182.6,5.7,0,0,,,,sign-off power and ir: VDD 1.84% and VSS 1.81%
+s002,fbe83e7 make signoff (layout of r003),signoff,28.6,0,,5.8,0,0,7387.1,50318,2.8,SIGNOFF PASS; IR 1.84%; own checks passed after the clock-gate models were added

@@ -1,0 +1,18 @@
+name,figure,value
+anatase_mod-base,bench_latency_cycles,12
+anatase_mod-base,bench_steady_end_ns,23145.7
+anatase_mod-base,bench_steady_start_ns,1302.5
+anatase_mod-base,bench_throughput_mbps,2250.2
+anatase_mod-base,cell_area_um2,7387.13
+anatase_mod-base,core_area_um2,20838
+anatase_mod-base,die_area_um2,22179.6
+anatase_mod-base,excepted_endpoints,4
+anatase_mod-base,exceptions,6
+anatase_mod-base,hold_slack_ns,0.005795
+anatase_mod-base,max_delays_ns,10.8888
+anatase_mod-base,period_ns,0.8888
+anatase_mod-base,power_mw,51.1784
+anatase_mod-base,setup_slack_ns,0.028572
+anatase_mod-base,synth_cells,44218
+anatase_mod-base,timed_endpoints,25124
+anatase_mod-base,wire_length_um,331152
