@@ -265,6 +265,29 @@ reach the estimate.
 The pipelines were then rebalanced for placed timing (``runs/002_placement_timing.rst``),
 which added 472 flops. At commit 77ca497 synthesis gives 44,218 cells and
 6,828 um2 after the scan swap. With 3,592 um2 of macros, 50% utilization asks
-for a core of 20,839 um2, which at 2:1 is 204.2 x 102.1 um inside a die of
-208.5 x 106.4 um (floorplan log). The outline is fixed at RTL freeze, once the
-last RTL changes for timing are in.
+for a core of 20,839 um2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7b45ba0, and the outline with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 204.174 um
+     - 102.060 um
+     - 20,838 um2
+   * - Die
+     - 208.494 um
+     - 106.380 um
+     - 22,180 um2
+
+The floorplan stage takes this core as given and stops if a netlist no longer
+fills it to 50% within 2 points. A later RTL change needs a reason from a
+report, a review finding or a failing test, recorded in ``runs/``.
