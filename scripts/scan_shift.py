@@ -2,10 +2,11 @@
 import argparse
 import re
 import shlex
-import subprocess
 import sys
 import time
 from pathlib import Path
+
+from simulation import run_logged
 
 ROOT = Path(__file__).resolve().parent.parent
 TESTBENCH = ROOT / "tests/scan/scan_shift_tb.sv"
@@ -243,15 +244,7 @@ def main():
     (work / "command").write_text(shlex.join(command) + "\n")
 
     log = work / "scan_shift.log"
-    start = time.monotonic()
-    try:
-        with open(log, "w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        fail(f"the simulation ran past {args.timeout} s")
-    except OSError as error:
-        fail(f"the simulator did not start: {error}")
-    seconds = time.monotonic() - start
+    status, seconds = run_logged(command, log, args.timeout, fail)
 
     # RESULT
     lines = log.read_text(errors="replace").splitlines()
