@@ -182,3 +182,35 @@ $(LAYOUT_DIR)/congestion.png: $(GCELL_FILES) scripts/congestion_map.py scripts/i
 final-picture: $(LAYOUT_DIR)/final.png
 congestion-map: $(LAYOUT_DIR)/congestion.png
 	@cat $(LAYOUT_DIR)/reports/congestion.rpt
+
+# HAND-OFF VIEWS
+# Liberty at each corner and the abstract LEF, from an SDC without the port
+# driver, which the timing model would otherwise count into every arc.
+VIEW_CORNERS := SS TT FF
+VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEW_SDC = $(VIEWS_DIR)/func_without_driver.sdc
+HANDOFF_DIR = $(BUILD)/handoff
+
+$(VIEW_SDC): $(LAYOUT_SDC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< >$@
+
+$(VIEWS_DIR)/anatase_mod_%.lib: $(FINAL_VIEWS) $(VIEW_SDC) flow/views.tcl
+	mkdir -p $(LAYOUT_LOGS)
+	VIEW_CORNER=$* $(LAYOUT_ENV) LAYOUT_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl >$(LAYOUT_LOGS)/7_views_$*.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_LOGS)/7_views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/anatase_mod.lef: $(VIEWS_DIR)/anatase_mod_SS.lib
+
+.PHONY: views handoff
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/anatase_mod_$(corner).lib) $(VIEWS_DIR)/anatase_mod.lef
+
+handoff: views $(LAYOUT_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/anatase_mod.gds
+	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/anatase_mod.v
+	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod.spef
+	cp $(VIEWS_DIR)/anatase_mod.lef $(VIEWS_DIR)/anatase_mod_*.lib $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
