@@ -14,3 +14,4 @@ r002,placement of 77583fd (p010) routed,route,32.9,0,223.3,5.6,0,0,7321.5,50076,
 s001,3491a95 whole sign-off (r002 flow rebuilt in build/layout),signoff,,,,,0,0,,,,slack passed; FAIL ir: VDD 3.37% and VSS 2.09% static drop; record missing
 r003,eadee8d rails without M1-M2 vias fixed and M5 straps at 2.7 um,route,19.7,0,182.6,5.7,0,0,,,,sign-off power and ir: VDD 1.84% and VSS 1.81%
 s002,fbe83e7 make signoff (layout of r003),signoff,28.6,0,,5.8,0,0,7387.1,50318,2.8,SIGNOFF PASS; IR 1.84%; own checks passed after the clock-gate models were added
+s003,e9ca47f make signoff from a clean clone with an empty HOME,signoff,28.6,0,,5.8,0,0,7387.1,50318,2.8,SIGNOFF PASS with the record compared (19 of 19); all six own steps passed; 20 min 30 s
