@@ -10,10 +10,12 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_place.v
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR)
 LAYOUT_COMMON = flow/config.tcl flow/common.tcl
 
-# One stage with its log
+# One stage with its log, which ends with the stage's run time
 define layout_stage
 	mkdir -p $(LAYOUT_LOGS)
-	$(LAYOUT_ENV) $(PNR) $(1) >$(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) $(1) >$(LAYOUT_LOGS)/$(2).log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }; \
+		echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/$(2).log
 endef
 
 # Each stage hangs on a stamp of its inputs' contents, and the stamp waits
@@ -57,7 +59,7 @@ $(LAYOUT_DIR)/reports/place_summary.rpt: $(STAMPS)/$(LAYOUT_STAMP)_place_report.
 	$(call layout_stage,flow/report.tcl,4_report)
 
 $(LAYOUT_DIR)/place.png: $(PLACED_DEF) flow/picture.tcl
-	$(if $(OPENROAD),,$(error the picture needs OPENROAD from tools/tools.mk))
+	$(if $(OPENROAD),,$(error the picture needs OPENROAD from the Makefile))
 	mkdir -p $(LAYOUT_LOGS)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
 		>$(LAYOUT_LOGS)/4_picture.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/4_picture.log; exit 1; }
@@ -82,17 +84,11 @@ check-floorplan: $(LAYOUT_DIR)/3_3_place.odb
 
 # ROUTING
 # Clock tree with repair after it, global and detailed route, and the final
-# views: database, DEF, netlist, SPEF and GDS. Each stage prints its run time
-# at the end of its log. Detailed routing sets its own thread count.
+# views: database, DEF, netlist, SPEF and GDS. Detailed routing sets its own
+# thread count.
 ROUTE_COMMON = $(LAYOUT_COMMON) flow/config_route.tcl flow/route_common.tcl
 FINAL_VIEWS = $(addprefix $(LAYOUT_DIR)/6_final.,odb def v spef)
 
-define route_stage
-	mkdir -p $(LAYOUT_LOGS)
-	start=$$(date +%s); $(LAYOUT_ENV) $(PNR) $(1) >$(LAYOUT_LOGS)/$(2).log 2>&1 \
-		|| { tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }; \
-		echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/$(2).log
-endef
 
 STAMP_FILES_$(LAYOUT_STAMP)_cts = $(LAYOUT_DIR)/3_3_place.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/cts.tcl
 STAMP_FILES_$(LAYOUT_STAMP)_global_route = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/global_route.tcl
@@ -105,16 +101,16 @@ $(STAMPS)/$(LAYOUT_STAMP)_detail_route.sha: $(LAYOUT_DIR)/5_1_grt.odb
 $(STAMPS)/$(LAYOUT_STAMP)_final.sha: $(LAYOUT_DIR)/5_2_route.odb
 
 $(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/$(LAYOUT_STAMP)_cts.sha
-	$(call route_stage,flow/cts.tcl,4_cts)
+	$(call layout_stage,flow/cts.tcl,4_cts)
 
 $(LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/$(LAYOUT_STAMP)_global_route.sha
-	$(call route_stage,flow/global_route.tcl,5_1_grt)
+	$(call layout_stage,flow/global_route.tcl,5_1_grt)
 
 $(LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/$(LAYOUT_STAMP)_detail_route.sha
-	$(call route_stage,flow/detail_route.tcl,5_2_route)
+	$(call layout_stage,flow/detail_route.tcl,5_2_route)
 
 $(FINAL_VIEWS) &: $(STAMPS)/$(LAYOUT_STAMP)_final.sha
-	$(call route_stage,flow/final.tcl,6_final)
+	$(call layout_stage,flow/final.tcl,6_final)
 
 # GDS
 # KLayout streams the DEF with the kit's layer map and takes each cell's
