@@ -72,3 +72,8 @@ min = 2250
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+min = 22179
+max = 22180
