@@ -432,17 +432,54 @@ mode ``scan_en`` is 0.
 ECO revision
 ------------
 
-The ECO revision changes only when a bank swap commits. A swap word arms the
-swap. The first data word with ``s_axis_tuser[1]`` high that is accepted after
-it is the swap word. The swap commits for the table reads from the edge at which
-the swap word's first bit pair enters the windows plus one, so the frame's first
-symbol and every later one use the new bank on both rails, and Q switches two
-samples after I at the pins.
+The ECO revision changes only when a bank swap commits. Two words take part.
+The swap request is the configuration word with opcode ``0x04``. The committing
+frame start is the first data word with ``s_axis_tuser[1]`` high that is
+accepted after the swap request. The swap request arms the swap, and the swap
+commits on the committing frame start's first symbol. Every other rule of this
+note holds in both revisions.
 
-From an armed swap to its commit, register writes take effect as in the base
-revision, while table writes and further swap words are dropped. The sender may
-load tables again once ``dac_frame`` has marked the swap word's frame. A swap word
-always waits for a frame start already written behind it or still to come, so
-the longest wait is the time the framer takes to send its next frame start plus
-8,192 + 16 clocks for that word to cross a full buffer. No word is held back at
-the port for a swap.
+Let a swap request be accepted at edge a while no swap is armed. The swap is
+armed from edge a + 1. Let f be the edge at which the buffer memory samples the
+committing frame start's read address (edge 0 of the latency table). The swap
+commits at edge f + 2, when the frame's first bit pair enters the windows, so the
+table reads from edge f + 3 on use the new bank. The frame's first symbol and
+every later one use the new bank on both rails, every earlier symbol uses the
+old bank, and Q switches two samples after I at the pins. Frame starts accepted
+before the swap request, whether still in the buffer or not, do not commit it.
+The committing frame start can never be accepted at edge a itself, since the
+swap request takes that edge.
+
+A word accepted at edge e meets an armed swap if a + 1 <= e <= f + 1. Such a
+word is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word accepted while armed
+     - Outcome
+   * - register write
+     - takes effect as in the base revision
+   * - table entry, high half
+     - dropped, the entry is not written
+   * - table entry, low half
+     - kept as the pending low half, so a high half accepted from edge f + 2 on
+       still completes it
+   * - swap request
+     - dropped
+   * - data word
+     - written into the buffer as in the base revision
+
+A table high half accepted at edge f + 2 or later is written at its edge + 3
+into the new shadow bank, which is the old active bank. The sender may load
+tables again once ``dac_frame`` has marked the committing frame start's frame,
+which is at least 10 clocks after edge f + 2. A swap request accepted from edge
+f + 2 on arms the next swap.
+
+No word is held back at the port for a swap. The committing frame start waits
+behind every word accepted before it, so the swap commits within 8,192 + 16
+clocks of the committing frame start's acceptance. The wait from the swap
+request is that plus the time the framer takes to send its next frame start.
+
+A reset disarms a swap. After it bank 0 is active, as in the base revision, and
+a swap request accepted in the first clock after the reset arms a swap.
