@@ -16,7 +16,7 @@ comma := ,
 design_key = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))')
 RTL_FILES := $(call design_key,["files"])
 BENCH_TOP := $(call design_key,["bench"]["top"])
-BENCH_FILES := $(call design_key,["bench"]["files"])
+BENCH_FILES ?= $(call design_key,["bench"]["files"])
 RTL_DEFAULT_TAPS := $(shell sed -n 's/^ *parameter int SKEW_TAPS = \([0-9]*\).*/\1/p' rtl/anatase_mod.sv)
 SKEW_TAPS ?= $(RTL_DEFAULT_TAPS)
 ifeq ($(strip $(RTL_FILES)),)
@@ -26,8 +26,16 @@ ifeq ($(strip $(SKEW_TAPS)),)
 $(error no SKEW_TAPS default found in rtl/anatase_mod.sv)
 endif
 
+# ECO revision sources, patched into a copy of the frozen ones
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SIM_LIST := $(ECO_DIR)/rtl.f
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+
 # Bench runs, one for each test of the testbench
-SIM_TESTS ?= $(shell sed -n 's/^ *"\([a-z_]*\)": test_[a-z_]*();.*/\1/p' tb/anatase_mod_tb.sv)
+SIM_TESTS ?= $(shell sed -n 's/^ *"\([a-z_]*\)": test_[a-z_]*();.*/\1/p' $(BENCH_FILES))
 
 .PHONY: all tools synth count-cells bench-taps sim bench cases model-test signoff sign-off-run floorplan place eq early check-floorplan picture ci clean FORCE
 all: synth
@@ -49,6 +57,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/eco.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
 
@@ -61,19 +70,21 @@ count-cells: synth
 
 # SIMULATION
 # The testbench keeps its own copy of SKEW_TAPS, so it runs only at the RTL default.
-SIM_DIR := $(BUILD)/sim
+SIM_DIR ?= $(BUILD)/sim
+SIM_LIST ?= sim/rtl.f
+SIM_STAMP := $(subst /,_,$(SIM_DIR))
 SIM_BINARY := $(SIM_DIR)/obj/V$(BENCH_TOP)
-STAMP_FILES_sim = sim/rtl.f $(shell cat sim/rtl.f) $(BENCH_FILES)
+STAMP_FILES_$(SIM_STAMP) = $(SIM_LIST) $(shell cat $(SIM_LIST)) $(BENCH_FILES)
 
 bench-taps: FORCE
 	@test "$(SKEW_TAPS)" = "$(RTL_DEFAULT_TAPS)" || \
 		{ echo "the testbench is built for SKEW_TAPS $(RTL_DEFAULT_TAPS), not $(SKEW_TAPS)"; exit 1; }
 
-$(SIM_BINARY): $(STAMPS)/sim.sha
+$(SIM_BINARY): $(STAMPS)/$(SIM_STAMP).sha
 	rm -rf $(SIM_DIR)/obj
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) -Mdir $(SIM_DIR)/obj --top-module $(BENCH_TOP) \
-		-f sim/rtl.f $(BENCH_FILES) >$(SIM_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+		-f $(SIM_LIST) $(BENCH_FILES) >$(SIM_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
 
 sim-%: $(SIM_BINARY) bench-taps FORCE
 	$(SIM_BINARY) +test=$* >$(SIM_DIR)/$*.log 2>&1 || { tail -n 20 $(SIM_DIR)/$*.log; exit 1; }
@@ -84,6 +95,33 @@ sim: $(addprefix sim-,$(SIM_TESTS))
 
 bench: bench-taps
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# ECO REVISION
+# The ECO's RTL and testbench changes are patches in eco/, applied to a copy
+# under build/eco/src, so that the frozen sources still build the base.
+# build/eco/design.json names the copy's files from the project's root.
+STAMP_FILES_eco_src = $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) sim/rtl.f constraints/func.sdc \
+	scripts/eco_design
+
+$(ECO_DESIGN) $(ECO_SIM_LIST) &: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) <$$patch || exit 1; done
+	scripts/eco_design design.json $(ECO_SRC) >$(ECO_DESIGN)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' sim/rtl.f >$(ECO_SIM_LIST)
+
+.PHONY: eco-src eco-sim
+eco-src: $(ECO_DESIGN) $(ECO_SIM_LIST)
+
+# Every test of the ECO's testbench in the two-state simulator
+eco-sim: eco-src
+	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim SIM_LIST=$(ECO_SIM_LIST) \
+		BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv
+
+eco-sim-%: eco-src FORCE
+	$(MAKE) --no-print-directory sim-$* SIM_DIR=$(ECO_DIR)/sim SIM_LIST=$(ECO_SIM_LIST) \
+		BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv
 
 # REFERENCE MODEL
 # The tables and the stream case in tests/cases are generated and committed;
