@@ -28,6 +28,23 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 		|| { tail -n 40 $(SYNTH_LOG); exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(SYNTH_LOG) || true
 
+# ECO SYNTHESIS
+# The same script runs in the patched copy, which holds its own design.json
+# and constraints.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/anatase_mod.v
+STAMP_FILES_eco_synth = $(addprefix $(ECO_SRC)/,design.json $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
+STAMP_VALUES_eco_synth = $(STAMP_VALUES_synth)
+
+$(STAMPS)/eco_synth.sha: $(ECO_DESIGN)
+
+$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(ECO_SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) \
+		>$(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(ECO_SYNTH_DIR)/synth.log || true
+
 # LAYOUT
 # The layout stages in flow/layout.mk run their scripts as $(PNR) SCRIPT.
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
@@ -56,20 +73,33 @@ EQ_DIR := $(BUILD)/eq
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(call kit_libs,$(vt))) $(MACRO_LIBS)
 EQ_LIB_LIST = $(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))
 
-eq: $(SYNTH_NETLIST) FORCE
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	@echo "gatesyn ref: $(EQ_DIR)/in/ref.v from the RTL at SKEW_TAPS $(SKEW_TAPS)"
+# $(call eq_run,FOLDER,RTL_FILES,NETLIST,STAGES)
+define eq_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	@echo "gatesyn ref: $(1)/in/ref.v from the RTL at SKEW_TAPS $(SKEW_TAPS)"
 	@gatesyn ref --top anatase_mod $(addprefix --lib ,$(EQ_LIBS)) -G SKEW_TAPS=$(SKEW_TAPS) \
-		--remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/ref.v \
-		--findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) >$(EQ_DIR)/ref.log 2>&1 \
-		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
-	@if grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(EQ_DIR)/in/ref.findings; then \
+		--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v \
+		--findings $(1)/in/ref.findings $(2) >$(1)/ref.log 2>&1 \
+		|| { tail -n 20 $(1)/ref.log; exit 1; }
+	@if grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(1)/in/ref.findings; then \
 		echo "the RTL holds values that need golden_x: dont_care in the job"; exit 1; fi
-	scripts/drop_port $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
+	scripts/drop_port $(3) $(1)/in/net.v scan_out
+	cp -r $(4) $(1)/in/stages
 	@sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@THREADS@|$(THREADS)|" tools/eqcheck/anatase_mod.yaml \
-		>$(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml >run.log 2>&1; status=$$?; \
+		>$(1)/job.yaml
+	cd $$(realpath $(1)) && { eqcheck --config job.yaml >run.log 2>&1; status=$$?; \
 		grep -E 'Verdict|diagnosis' run.log; \
-		echo "eqcheck exit $$status on $(EQ_NETLIST)"; exit $$status; }
+		echo "eqcheck exit $$status on $(3)"; exit $$status; }
+endef
+
+eq: $(SYNTH_NETLIST) FORCE
+	$(call eq_run,$(EQ_DIR),$(RTL_FILES),$(EQ_NETLIST),$(SYNTH_STAGES))
+
+# The ECO's netlist against the patched RTL: the routed one in make signoff,
+# the synthesized one in CI
+ECO_EQ_NETLIST ?= $(ECO_LAYOUT_DIR)/6_final.v
+
+.PHONY: eco-eq
+eco-eq: $(ECO_EQ_NETLIST) FORCE
+	$(call eq_run,$(ECO_DIR)/eq,$(addprefix $(ECO_SRC)/,$(RTL_FILES)),$(ECO_EQ_NETLIST),$(ECO_SYNTH_DIR)/stages)
