@@ -12,9 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks {mod_clk bus_clk}]
 
 # TEST MODE
 
-# Shift mode holds scan_en high. OpenSTA passes no clock edge through a clock gate
-# whose SE is held at 1, so a flow that must time the gated registers in this mode
-# sets SCAN_EN_FREE to 1 and skips this.
+# Shift mode holds scan_en high, which opens every clock gate, and the registers
+# behind the gates are clocked and timed here as in function mode. The layout
+# stages set SCAN_EN_FREE to 1 and skip this, so that scan_en itself is timed.
 if {!([info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE))} {
     set_case_analysis 1 [get_ports scan_en]
 }

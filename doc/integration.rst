@@ -65,36 +65,52 @@ input and output is registered at the port, except ``mod_rst_n`` and
      - Edge
      - Ports
      - Clock
-     - Budget
+     - Maximum delay
+     - Minimum delay
    * - Framer stream
      - west
      - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser[1:0]`` in, ``s_axis_tready`` out
      - ``mod_clk``
      - 400 ps in, 400 ps out
+     - 0 ps in, 0 ps out
    * - DAC bus
      - east
      - ``dac_i[47:0]``, ``dac_q[47:0]``, ``dac_frame`` out
      - ``mod_clk``
      - 356 ps out
+     - 0 ps out
    * - Memory bus
      - south in, north out
      - ``mbus_in[527:0]``, ``mbus_out[527:0]``
      - ``bus_clk``
      - 500 ps in, 500 ps out
+     - 0 ps in, 0 ps out
    * - Test
      - west
      - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - the chain's clock
      - 40% of the period in and out, in both modes
+     - 0 ps in and out, in both modes
    * - Clocks and reset
      - west, south
      - ``mod_clk``, ``mod_rst_n`` (west), ``bus_clk`` (south)
      - 
      - 
+     - 
 
 The block is timed with a ``BUFx4_ASAP7_75t_R`` driver on every input and a
 10 fF load on every output.
+
+Hold is checked with these minimum delays. An input may change as soon as
+the mean clock arrival at the port registers, and an output holds its value
+only until that arrival. The block pads its own inputs for this. The routed
+netlist of run s002 has 996 hold buffers between the ``mbus_in`` pins and
+their stage 1 registers (one to three per bit), because the input buffer
+alone does not cover the register's hold time, the 8 ps hold uncertainty and
+the spread of the derated clock latency. A top level that changes an input
+earlier, or that needs an output to hold longer, is not covered by the
+block's timing.
 
 Bit k of ``mbus_in`` and bit k of ``mbus_out`` sit at the same x position, and
 the top level can run the bus straight through. ``mbus_out`` follows

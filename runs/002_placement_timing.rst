@@ -110,7 +110,8 @@ Checked and unchecked
 ---------------------
 
 On p010 the ten testbench runs passed in simulation and in four states,
-eqcheck proved the placed netlist equal to the RTL, the floorplan check
-passed, and the early sign-off run passed. Repair swapped pins on 39 cells,
-and the proof still took seconds. Not checked: hold, which needs the clock
-tree and the fast corner, setup in shift mode, and anything after placement.
+the equivalence check proved the placed netlist equal to the RTL, the
+floorplan check passed, and the early sign-off run passed. Repair swapped pins
+on 39 cells, and the proof still took seconds. Not checked: hold, which needs
+the clock tree and the fast corner, setup in shift mode, and anything after
+placement.
