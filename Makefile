@@ -101,12 +101,14 @@ bench: bench-taps
 # under build/eco/src, so that the frozen sources still build the base.
 # build/eco/design.json names the copy's files from the project's root.
 STAMP_FILES_eco_src = $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) sim/rtl.f constraints/func.sdc \
-	scripts/eco_design
+	tests/xcheck/xcheck_tb.sv scripts/eco_design
 
 $(ECO_DESIGN) $(ECO_SIM_LIST) &: $(STAMPS)/eco_src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/xcheck $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) <$$patch || exit 1; done
 	scripts/eco_design design.json $(ECO_SRC) >$(ECO_DESIGN)
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' sim/rtl.f >$(ECO_SIM_LIST)
@@ -161,13 +163,39 @@ SIGNOFF_STEPS := sign-off-run check-floorplan clock-report scan-shift xcheck slv
 sign-off-run: $(FINAL_VIEWS) $(LAYOUT_DIR)/6_final.gds $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff: gds
+# The ECO revision is signed off on its own configuration, from the base's
+# routed database, with the same checks of our own run in its folders.
+ECO_CONFIG := signoff/anatase_mod_eco.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/anatase_mod_eco
+ECO_SIGNOFF_STEPS := eco-sign-off-run eco-eq $(addprefix eco-,check-floorplan clock-report scan-shift xcheck slvt-share)
+ECO_CHECKS = $(ECO_MAKE) CHECKS_DIR=$(ECO_DIR)/checks SIM_LIST=$(ECO_SIM_LIST) LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) \
+	XCHECK_TESTBENCH=$(ECO_SRC)/tests/xcheck/xcheck_tb.sv \
+	FLOORPLAN_DESIGN=$(ECO_LAYOUT_DIR)/6_final.odb CHECK_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v \
+	CHECK_DEF=$(ECO_LAYOUT_DIR)/6_final.def
+
+.PHONY: eco-gds eco-sign-off-run eco-bench
+eco-gds: eco-route
+	$(ECO_MAKE) gds
+
+eco-sign-off-run: eco-gds $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+eco-check-floorplan eco-clock-report eco-scan-shift eco-xcheck eco-slvt-share: eco-gds
+	$(ECO_CHECKS) $(patsubst eco-%,%,$@)
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench -j $(THREADS)
+
+signoff: gds eco-gds
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 			|| failed="$$failed $$step"; \
 	done; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(SIGNOFF_STEPS)) steps passed"
+	echo "signoff: $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)) steps passed"
 
 # TOOLS
 OPEN_TOOLS := signoff openroad verilator
@@ -179,7 +207,7 @@ tools:
 
 # CI
 # The steps run in order and the first failure stops the run.
-CI_STEPS := tools model-test bench place eq early check-floorplan
+CI_STEPS := tools model-test bench place eq early check-floorplan eco-bench eco-eq-synth
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -189,5 +217,9 @@ ci:
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+.PHONY: eco-eq-synth
+eco-eq-synth:
+	$(MAKE) --no-print-directory eco-eq ECO_EQ_NETLIST=$(ECO_SYNTH_NETLIST)
+
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(BUILD)/signoff $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(ECO_DIR) $(BUILD)/signoff $(STAMPS)

@@ -119,7 +119,7 @@ targets it.
 Clock trees
 -----------
 
-``mod_clk`` enters at the west edge and clocks about 4,800 flops, 26 clock
+``mod_clk`` enters at the west edge and clocks about 4,800 flops, 28 clock
 gates and the nine SRAMs. ``bus_clk`` enters at the south edge and clocks the
 1,056 flops of the two bus bands. Both trees are built from the floorplan with
 these choices:

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/anatase_mod.sv b/rtl/anatase_mod.sv
---- a/rtl/anatase_mod.sv	2026-12-25 20:43:23.653796650 +0000
-+++ b/rtl/anatase_mod.sv	2026-12-25 20:43:23.857734631 +0000
+--- a/rtl/anatase_mod.sv
++++ b/rtl/anatase_mod.sv
 @@ -57,7 +57,10 @@
    logic [3:0]             table_write;
    logic [6:0]             table_entry;
@@ -60,8 +60,8 @@ diff -ruN a/rtl/anatase_mod.sv b/rtl/anatase_mod.sv
  
    mod_split u_split (
 diff -ruN a/rtl/mod_bank_select.sv b/rtl/mod_bank_select.sv
---- a/rtl/mod_bank_select.sv	2026-12-25 20:43:23.653962973 +0000
-+++ b/rtl/mod_bank_select.sv	2026-12-25 20:43:23.855598095 +0000
+--- a/rtl/mod_bank_select.sv
++++ b/rtl/mod_bank_select.sv
 @@ -2,19 +2,23 @@
  module mod_bank_select (
    input  logic clk,
@@ -91,8 +91,8 @@ diff -ruN a/rtl/mod_bank_select.sv b/rtl/mod_bank_select.sv
      end
    end
 diff -ruN a/rtl/mod_config.sv b/rtl/mod_config.sv
---- a/rtl/mod_config.sv	2026-12-25 20:43:23.654067569 +0000
-+++ b/rtl/mod_config.sv	2026-12-25 20:43:23.853177065 +0000
+--- a/rtl/mod_config.sv
++++ b/rtl/mod_config.sv
 @@ -24,7 +24,8 @@
    output logic [3:0]                table_write,   // one strobe per table, index {rail, window}
    output logic [6:0]                table_entry,
@@ -155,8 +155,8 @@ diff -ruN a/rtl/mod_config.sv b/rtl/mod_config.sv
    end
  
 diff -ruN a/rtl/mod_ebuf.sv b/rtl/mod_ebuf.sv
---- a/rtl/mod_ebuf.sv	2026-12-25 20:43:23.654146206 +0000
-+++ b/rtl/mod_ebuf.sv	2026-12-25 20:43:23.855403520 +0000
+--- a/rtl/mod_ebuf.sv
++++ b/rtl/mod_ebuf.sv
 @@ -6,13 +6,16 @@
    input  logic        hold_valid,
    input  logic [63:0] hold_word,
@@ -214,8 +214,8 @@ diff -ruN a/rtl/mod_ebuf.sv b/rtl/mod_ebuf.sv
 +
  endmodule
 diff -ruN a/rtl/mod_ingest.sv b/rtl/mod_ingest.sv
---- a/rtl/mod_ingest.sv	2026-12-25 20:43:23.654194256 +0000
-+++ b/rtl/mod_ingest.sv	2026-12-25 20:43:23.854154218 +0000
+--- a/rtl/mod_ingest.sv
++++ b/rtl/mod_ingest.sv
 @@ -19,7 +19,10 @@
    input  logic        read_next,      // buffer read in the next clock
    output logic        hold_valid,

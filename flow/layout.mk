@@ -75,9 +75,11 @@ place-report: $(LAYOUT_DIR)/reports/place_summary.rpt $(LAYOUT_DIR)/place.png
 
 # FLOORPLAN CHECK
 # Floorplan and scan targets
-check-floorplan: $(LAYOUT_DIR)/3_3_place.odb
+FLOORPLAN_DESIGN ?= $(LAYOUT_DIR)/3_3_place.odb
+
+check-floorplan: $(FLOORPLAN_DESIGN)
 	mkdir -p $(LAYOUT_LOGS)
-	CHECK_DESIGN=$(LAYOUT_DIR)/3_3_place.odb $(LAYOUT_ENV) $(PNR) scripts/check_floorplan.tcl \
+	CHECK_DESIGN=$(FLOORPLAN_DESIGN) $(LAYOUT_ENV) $(PNR) scripts/check_floorplan.tcl \
 		>$(LAYOUT_LOGS)/check_floorplan.log 2>&1; status=$$?; \
 		grep -E '^(MISS|FLOORPLAN CHECK|utilization|core|keep-outs|pin sides|bus pins|macros|chain|scan flops|routing)' \
 		$(LAYOUT_LOGS)/check_floorplan.log; exit $$status

@@ -41,15 +41,16 @@ scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
 # The RTL runs at its default SKEW_TAPS.
 XCHECK_RTL_DIR := $(CHECKS_DIR)/xcheck_rtl
 XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
+XCHECK_TESTBENCH ?= tests/xcheck/xcheck_tb.sv
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	scripts/xcheck.py $(shell cat sim/rtl.f) --work $(XCHECK_RTL_DIR) \
+	scripts/xcheck.py $(shell cat $(SIM_LIST)) --testbench $(XCHECK_TESTBENCH) --work $(XCHECK_RTL_DIR) \
 		--simulator "$(call four_state_command,xcheck_tb,$(XCHECK_RTL_DIR)/files.f)"
 
 xcheck-netlist: $(CHECK_NETLIST) $(CELL_MODELS)
-	scripts/xcheck.py $(CELL_MODELS) $(MODEL_FILES) $(CHECK_NETLIST) --work $(XCHECK_NETLIST_DIR) \
+	scripts/xcheck.py $(CELL_MODELS) $(MODEL_FILES) $(CHECK_NETLIST) --testbench $(XCHECK_TESTBENCH) --work $(XCHECK_NETLIST_DIR) \
 		--simulator "$(call four_state_command,xcheck_tb,$(XCHECK_NETLIST_DIR)/files.f)"
 
 # SLVT SHARE

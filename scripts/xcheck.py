@@ -22,10 +22,11 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True, help="command that reads WORK/files.f and runs the testbench")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    parser.add_argument("--testbench", type=Path, default=TESTBENCH)
     args = parser.parse_args()
 
     sources = [Path(source) for source in args.sources]
-    for path in [*sources, TESTBENCH]:
+    for path in [*sources, args.testbench]:
         if not path.is_file():
             fail(f"{path} is missing")
     work = Path(args.work)
@@ -33,7 +34,7 @@ def main():
     file_list = work / "files.f"
     if str(file_list) not in args.simulator:
         fail(f"the simulator command does not read {file_list}")
-    file_list.write_text("".join(f"{path.resolve()}\n" for path in [*sources, TESTBENCH]))
+    file_list.write_text("".join(f"{path.resolve()}\n" for path in [*sources, args.testbench]))
     command = shlex.split(args.simulator)
     (work / "command").write_text(shlex.join(command) + "\n")
 
