@@ -9,6 +9,12 @@ to north on its own clock. The outline is a rectangle about twice as wide as
 tall, near 200 x 100 um. That size is an estimate. It is fixed at RTL freeze
 from the scan-mapped netlist at 50% utilization.
 
+The block is delivered in two revisions. The base revision commits a bank
+swap a few clocks after its configuration word. The ECO revision holds a swap
+until the next transfer frame starts, so that both rails change on one
+symbol. Each revision is a hard macro of its own, and the top level
+instantiates one of them.
+
 Clocks
 ------
 
@@ -120,6 +126,79 @@ two stages in the mass memory's read path.
 The frame latency is fixed because the framer time-tags frames. The interface
 specification gives the figures in its section on latency and ``dac_frame``.
 
+Revisions
+---------
+
+Both revisions have the same cell name, ports, pin positions, outline and
+timing budgets, and each is its own routed database and GDS. The ECO
+revision was made by a script on the routed base database, which added 68
+cells and removed 14 and left the ports, pins, outline, clock buffers and
+M8 and M9 supply layers as they were (run e001). The abstract LEF of the two
+revisions is the same file. The top level chooses a revision by the views
+that it reads for the one ``anatase_mod`` instance, and it needs no other
+change. The Liberty views differ between the revisions in their figures only,
+so the top level must be timed with the views of the revision that it
+instantiates.
+
+The revisions differ only in when a bank swap commits. The interface
+specification (Anatase-MOD interface) gives the full rules in its section ECO
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base
+     - ECO
+   * - Swap request (opcode ``0x04``)
+     - toggles the bank, table reads use the new bank 4 clocks after it is
+       accepted
+     - arms a swap, which commits on the first symbol of the next data word
+       with ``s_axis_tuser[1]`` high
+   * - Bank at the pins
+     - both rails change on the same symbol, Q two samples after I
+     - the same, on the first symbol of the committing frame
+   * - ``dac_frame``
+     - unchanged timing
+     - unchanged timing, and it also marks the first frame on the new bank
+   * - Table entries while a swap is pending
+     - written into the shadow bank in acceptance order with swaps
+     - high halves and further swap requests are dropped until the committing
+       frame start reaches the windows
+   * - Loading tables again
+     - at any time
+     - once ``dac_frame`` has marked the committing frame, at least 10 clocks
+       after the swap commits
+   * - Longest wait for a swap
+     - 4 clocks
+     - until the framer sends its next frame start, then up to 8,192 + 16
+       clocks from that word's acceptance
+   * - After a reset
+     - bank 0 active
+     - bank 0 active, and an armed swap is dropped
+
+Register writes, data words, the latency and the flow control are the same in
+both revisions. In the ECO revision a swap commits only on a data word with
+``s_axis_tuser[1]`` high, so a framer that never flags a frame start never
+swaps the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run s002)
+     - ECO (run e001)
+   * - Setup slack, function mode, SS
+     - +28.6 ps
+     - +22.9 ps
+   * - Hold slack, both modes, FF
+     - +5.8 ps
+     - +5.8 ps
+   * - Sign-off
+     - passed
+     - partial: the bench, coverage, mutants, power, IR drop, DRC and LVS
+       not run yet
+
 Test
 ----
 
@@ -127,16 +206,80 @@ There are 10 scan chains. Chains 0 to 7 are clocked by ``mod_clk`` and chains
 8 and 9 by ``bus_clk``, both at 10 ns in shift mode. ``scan_en`` high shifts
 every chain and also enables every clock gate, and it must be 0 in function
 mode. The chains are stitched by location after global placement, and their order
-and lengths are known only from the routed netlist.
+and lengths are known only from the routed netlist of each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Base (run s002)
+     - ECO (run e001)
+   * - 0 to 3
+     - ``mod_clk``
+     - 605 each
+     - 605 each
+   * - 4
+     - ``mod_clk``
+     - 605
+     - 608
+   * - 5
+     - ``mod_clk``
+     - 605
+     - 612
+   * - 6
+     - ``mod_clk``
+     - 605
+     - 607
+   * - 7
+     - ``mod_clk``
+     - 605
+     - 605
+   * - 8 and 9
+     - ``bus_clk``
+     - 528 each
+     - 528 each
+   * - All
+     - 
+     - 5,896
+     - 5,908
+
+The ECO's 14 new registers joined the chain of the nearest register on the
+free-running ``mod_clk`` tree, right after it, and the two registers of the
+old swap pipeline left their chains.
 
 Power
 -----
 
 The supply pins are on M8 and M9. Inside the block the grid uses M1 and M2
-rails and M5 and M6 straps. Static IR drop is held within 2% per rail at SS
-with 1.2 mW on each table macro and 0.6 mW on the buffer, 10.2 mW of macro
-power in all. These macro figures are assumed, not measured. The 2% is the
-block's own share, and the drop of the top-level grid adds to it.
+rails and M5 and M6 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run s002)
+     - ECO
+   * - Power at SS on the bench workload
+     - 51.2 mW, 26.5 mW of it in the macros (estimate)
+     - not yet measured
+   * - Static IR drop at SS, VDD and VSS
+     - 1.84% and 1.81% (estimate)
+     - not yet measured
+
+The power in the macros is an estimate. Their typical-only views give
+16.3 mW on the workload, and the sign-off adds the power that the
+specification assumes for them, 1.2 mW on each table macro and 0.6 mW on the
+buffer (10.2 mW in all). The IR drop is computed at the whole 51.2 mW, so it
+is an estimate too.
+
+The specification limits static IR drop to 2% per rail. The limit is shared
+between the block and the top level, because their drops add. The block's
+share is its own drop from its supply pins to its cells, 1.84% on VDD and
+1.81% on VSS in run s002. That leaves the top-level grid 0.16% on VDD and
+0.19% on VSS from the bumps to the block's pins, about 1.0 mV and 1.2 mV at
+0.63 V. The block's grid was designed to the whole 2%. A larger share for the
+top level would need a denser grid in the block.
 
 Layers and cells
 ----------------
@@ -144,8 +287,11 @@ Layers and cells
 * Signals are routed on M1 to M7. M8 and M9 carry only the supply pins.
 * SLVT cells are at most 28% of the placed cells, not counting fill, decap
   and tap cells.
-* The SRAM views are typical-only and are timed with a 10% derate. Every
-  timing figure on a path through a macro is therefore an estimate.
+* The SRAM timing views are typical only and serve every corner. Every path
+  that starts or ends at a macro is therefore an estimate, in both revisions
+  and in the figures above. The SDC of both modes derates the macros' cell
+  delays by 10% (0.90 early, 1.10 late) against 5% for the other cells. The
+  port paths start or end at port registers and pass through no macro.
 
 Shaping tables
 --------------
@@ -163,28 +309,50 @@ tables turn into a steady carrier near -820 DAC LSB on both rails, not silence.
 Handed-over views
 -----------------
 
+``make handoff`` writes the views of each revision from its routed layout
+into a folder of its own, ``build/handoff/base`` and ``build/handoff/eco``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
+   * - Database
+     - ``anatase_mod.odb``, ``anatase_mod.def``
+     - routed layout
    * - GDS
-     - layout with the macros merged
+     - ``anatase_mod.gds``
+     - layout with the standard cells merged
    * - LEF
+     - ``anatase_mod.lef``
      - abstract with pins and blockages
    * - Liberty
-     - timing model at the sign-off corners
+     - ``anatase_mod_SS.lib``, ``anatase_mod_TT.lib``, ``anatase_mod_FF.lib``
+     - timing model at each corner
    * - Netlist
+     - ``anatase_mod.v``
      - routed Verilog netlist with the scan chains
    * - SPEF
+     - ``anatase_mod_slow.spef``, ``anatase_mod_fast.spef``
      - extracted parasitics
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``func.sdc``, ``shift.sdc``
+     - constraints of the function and shift modes
+   * - Manifest
+     - ``MANIFEST.txt``
+     - revision, commit, run and the sha256 of every file
 
-``make handoff`` writes these views into ``build/handoff`` from the routed
-layout. Each Liberty view is written in a session with its corner alone, from
-the function-mode SDC without the port driver. The writer leaves out
-exceptions given with ``-through`` or ``-to``, and the function-mode SDC has
-none in force. The ECO revision's views follow
-once that revision is routed. Margins that pass through the SRAMs rest on
-their typical-only views, so they are estimates.
+The SRAM macros have no layout in the PDK and stay empty cells in the GDS,
+under their LEF names. The PDK has one set of extraction rules, which serves
+the slow and the fast corner, so the two SPEF files are copies of one
+extraction. The manifest says so, and their checksums match.
+
+Each Liberty view is written in a session with its corner alone, from the
+function-mode SDC without the port driver. The writer leaves out exceptions
+given with ``-through`` or ``-to``, and the function-mode SDC has none in
+force.
+
+Both SDCs set the port budgets against the mean clock arrival at the port
+registers, which procedures of the sign-off command compute from the routed
+layout. They can be read only where that command is installed.

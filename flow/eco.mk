@@ -38,3 +38,11 @@ eco-patch: $(ECO_PATCH)
 eco-route: $(ECO_LAYOUT_DIR)/5_2_route.odb
 eco-layout: eco-route
 	$(ECO_MAKE) gds clock-report
+
+# ECO HAND-OFF
+# The ECO folder's views go to their own hand-off folder next to the base's.
+.PHONY: eco-handoff
+eco-handoff: eco-route
+	$(ECO_MAKE) revision-handoff HANDOFF_REVISION=eco
+
+handoff: eco-handoff

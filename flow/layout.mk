@@ -187,7 +187,6 @@ congestion-map: $(LAYOUT_DIR)/congestion.png
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEW_SDC = $(VIEWS_DIR)/func_without_driver.sdc
-HANDOFF_DIR = $(BUILD)/handoff
 
 $(VIEW_SDC): $(LAYOUT_SDC)
 	mkdir -p $(VIEWS_DIR)
@@ -200,15 +199,28 @@ $(VIEWS_DIR)/anatase_mod_%.lib: $(FINAL_VIEWS) $(VIEW_SDC) flow/views.tcl
 
 $(VIEWS_DIR)/anatase_mod.lef: $(VIEWS_DIR)/anatase_mod_SS.lib
 
-.PHONY: views handoff
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/anatase_mod_$(corner).lib) $(VIEWS_DIR)/anatase_mod.lef
+# HAND-OFF FOLDER
+# One folder for each revision. The kit has one set of extraction rules, so
+# the slow and the fast SPEF are copies of one extraction.
+HANDOFF_REVISION ?= base
+HANDOFF_RUN ?= unrecorded
+HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_REVISION)
+LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/anatase_mod_$(corner).lib)
 
-handoff: views $(LAYOUT_DIR)/6_final.gds
+.PHONY: views revision-handoff handoff
+views: $(LIBERTY_VIEWS) $(VIEWS_DIR)/anatase_mod.lef
+
+revision-handoff: views $(LAYOUT_DIR)/6_final.gds
+	$(if $(strip $(HANDOFF_REVISION)),,$(error HANDOFF_REVISION names no revision))
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/anatase_mod.gds
-	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/anatase_mod.v
-	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod.spef
-	cp $(VIEWS_DIR)/anatase_mod.lef $(VIEWS_DIR)/anatase_mod_*.lib $(HANDOFF_DIR)/
+	for view in odb def gds v; do cp $(LAYOUT_DIR)/6_final.$$view $(HANDOFF_DIR)/anatase_mod.$$view || exit 1; done
+	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod_slow.spef
+	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod_fast.spef
+	cp $(VIEWS_DIR)/anatase_mod.lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	scripts/handoff_manifest --revision $(HANDOFF_REVISION) --run "$(HANDOFF_RUN)" --layout $(LAYOUT_DIR) \
+		--one-extraction anatase_mod_slow.spef anatase_mod_fast.spef $(HANDOFF_DIR)
+	cat $(HANDOFF_DIR)/MANIFEST.txt
+
+handoff: revision-handoff
