@@ -92,7 +92,8 @@ class Result:
         self.frame_windows = []
         self.bank = []
         self.tables = {}
-        self.outside_guarantee = []
+        self.commits = []
+        self.dropped = []
 
     def pin_samples(self, rail):
         samples = {}
@@ -146,26 +147,29 @@ class Modulator:
         return reads
 
     # CONFIGURATION DECODE
-    def decode(self, words, first_windows):
+    def decode(self, words, read_edges):
         register_writes = []
         table_events = []
-        swaps_accepted = 0
+        commits = []
+        dropped = []
+        swaps_seen = 0          # swaps that table writes see, by acceptance (base) or commit (eco)
         pending_low = None
-        armed = False
-        commit_window = None
+        armed = None            # acceptance edge a of the armed swap request
+        commit_read = None      # edge f of the committing frame start's buffer read
         data_index = 0
 
         for order, word in enumerate(words):
-            # Table words are dropped up to three clocks before the commit window, the
-            # last acceptance edge at which a base swap would still meet the old bank.
-            if commit_window is not None and word.edge > commit_window - TABLE_WRITE_CLOCKS:
-                armed = False
+            # An armed swap ends with its commit at edge f + 2.
+            if commit_read is not None and word.edge >= commit_read + 2:
+                commits.append((armed, commit_read))
+                swaps_seen += 1
+                armed = None
+                commit_read = None
 
             if not word.user & 1:
-                if armed and commit_window is None and word.user & 2:
-                    commit_window = first_windows[data_index]
-                    self.eco_commits.append(commit_window)
-                    table_events.append((commit_window, order, "swap", None))
+                if armed is not None and commit_read is None and word.user & 2:
+                    commit_read = read_edges[data_index]
+                    table_events.append((commit_read + 2, order, "swap", None))
                 data_index += 1
                 pending_low = None
                 continue
@@ -173,35 +177,36 @@ class Modulator:
             opcode = word.data >> 56
             previous_low = pending_low
             pending_low = None
-            if armed and opcode in (2, 3, 4):
-                continue
-
             if opcode == 1:
                 address = (word.data >> 40) & 0xFF
                 value = register_field(address, word.data & 0xFFFF, self.skew_taps)
                 if value is not None:
                     register_writes.append((word.edge, address, value))
-            elif opcode in (2, 3):
+            elif opcode == 2:
+                if not word.last:
+                    key = ((word.data >> 49) & 1, (word.data >> 48) & 1, (word.data >> 40) & 0x7F)
+                    pending_low = (key, word.data & 0xFFFFFFFF)
+            elif opcode == 3 and armed is not None:
+                dropped.append(word)
+            elif opcode == 3:
                 key = ((word.data >> 49) & 1, (word.data >> 48) & 1, (word.data >> 40) & 0x7F)
-                half = word.data & 0xFFFFFFFF
-                if opcode == 2 and not word.last:
-                    pending_low = (key, half)
-                elif opcode == 3 and previous_low is not None and previous_low[0] == key:
+                if previous_low is not None and previous_low[0] == key:
                     rail, window, entry = key
-                    bank = 1 - swaps_accepted % 2
-                    value = (half << 32) | previous_low[1]
+                    value = ((word.data & 0xFFFFFFFF) << 32) | previous_low[1]
                     table_events.append((word.edge + TABLE_WRITE_CLOCKS, order, "write",
-                                         (bank, rail, window, entry, value)))
+                                         (1 - swaps_seen % 2, rail, window, entry, value)))
+            elif opcode == 4 and self.revision == "base":
+                swaps_seen += 1
+                table_events.append((word.edge + TABLE_WRITE_CLOCKS, order, "swap", None))
+            elif opcode == 4 and armed is None:
+                armed = word.edge
             elif opcode == 4:
-                swaps_accepted += 1
-                if self.revision == "eco":
-                    armed = True
-                    commit_window = None
-                else:
-                    table_events.append((word.edge + TABLE_WRITE_CLOCKS, order, "swap", None))
+                dropped.append(word)
 
+        if commit_read is not None:
+            commits.append((armed, commit_read))
         table_events.sort(key=lambda event: (event[0], event[1]))
-        return register_writes, table_events
+        return register_writes, table_events, commits, dropped
 
     @staticmethod
     def matrix(values, rail, y_i, y_q):
@@ -225,7 +230,6 @@ class Modulator:
         if edges and (edges[0] < 1 or any(b <= a for a, b in zip(edges, edges[1:]))):
             raise ValueError("words need rising acceptance edges from 1")
         result = Result()
-        self.eco_commits = []
 
         # DATA WORDS INTO THE WINDOWS
         data_words = [word for word in words if not word.user & 1]
@@ -247,7 +251,7 @@ class Modulator:
                 frame_starts.add(4 * first)
                 result.frame_windows.append(first)
 
-        register_writes, table_events = self.decode(words, result.first_window)
+        register_writes, table_events, result.commits, result.dropped = self.decode(words, result.read_edges)
 
         # WINDOW SUMS
         tables = {key: None if table is None else list(table) for key, table in self.tables.items()}
@@ -303,17 +307,6 @@ class Modulator:
                 lanes_q.append(self.matrix(values, "q", y_i, y_q))
             result.clocks.append(Clock(edge, lanes_i, lanes_q, frame, uncertain))
 
-        # ECO WORDS OUTSIDE THE GUARANTEE
-        # Only loads after the swap frame's dac_frame are promised to be kept. List the
-        # table and swap words from six clocks before the commit window up to that clock,
-        # because the decoder may sample the armed state anywhere in its pipeline.
-        for commit in self.eco_commits:
-            frame_edge = next(clock.edge for clock in result.clocks
-                              if clock.frame is not None and clock.edge >= commit + PIPELINE_CLOCKS)
-            for word in words:
-                late = commit - 2 * TABLE_WRITE_CLOCKS < word.edge <= frame_edge
-                if late and word.user & 1 and word.data >> 56 in (2, 3, 4):
-                    result.outside_guarantee.append(word)
         return result
 
 
@@ -359,6 +352,86 @@ def stream_case(out, tables_dir, skew_taps, count, seed):
             handle.write("%03x %03x\n" % (pins_i[pin] & 0xFFF, pins_q[pin] & 0xFFF))
 
 
+def eco_case(out, tables_dir, skew_taps, seed):
+    tables = table_set(load_table(os.path.join(tables_dir, "rrc_a035_w0.hex")),
+                       load_table(os.path.join(tables_dir, "rrc_a035_w1.hex"))) | \
+        table_set(load_table(os.path.join(tables_dir, "rrc_a025_w0.hex")),
+                  load_table(os.path.join(tables_dir, "rrc_a025_w1.hex")), bank=1)
+    generator = splitmix64(seed)
+
+    def data(edge, frame=False, value=None):
+        return Word(edge, 2 if frame else 0, 0, next(generator) if value is None else value)
+
+    def half(edge, high, rail, window, entry, value=None):
+        value = next(generator) & 0x7FFF7FFF if value is None else value
+        return Word(edge, 1, 0, ((3 if high else 2) << 56) | (rail << 49) | (window << 48) | (entry << 40) | value)
+
+    def request(edge):
+        return Word(edge, 1, 1, 0x04 << 56)
+
+    ones = (1 << 64) - 1
+
+    # Two frame starts wait in the buffer when the request arrives at edge 24.
+    # A table entry, a second request, and a packet right behind the committing
+    # frame start at 31 meet the armed swap. Entries 127 and 0, which the
+    # all-ones and all-zeros words read, show a dropped write that lands.
+    words = [data(1, True), data(6), data(11, True), data(16), data(21), request(24),
+             half(25, False, 0, 0, 127), half(26, True, 0, 0, 127), request(27),
+             data(28), data(31, True), half(32, False, 1, 1, 0), half(33, True, 1, 1, 0),
+             data(40, value=ones), data(45, value=0), data(50, True), data(55), data(60)]
+    read_edges = Modulator(tables).schedule([word for word in words if not word.user & 1])
+    commit_read = read_edges[6]
+
+    # A pair at f + 1 and f + 2 goes to the old active bank, and so do the
+    # entries loaded behind it. A second request then commits on the frame
+    # start at f + 26, and a pair at f2 and f2 + 1 meets that swap. A third
+    # request at f2 + 2 arms again and brings the first bank back.
+    words += [half(commit_read + 1, False, 1, 0, 127), half(commit_read + 2, True, 1, 0, 127)]
+    for index in range(8):
+        edge = commit_read + 3 + 2 * index
+        words += [half(edge, False, index % 2, index // 4, 42 + 43 * (index // 2 % 2)),
+                  half(edge + 1, True, index % 2, index // 4, 42 + 43 * (index // 2 % 2))]
+    words += [request(commit_read + 20), data(commit_read + 26, True), data(commit_read + 33, value=ones),
+              data(commit_read + 38, value=0x3333333333333333), data(commit_read + 43)]
+    second_read = Modulator(tables).schedule([word for word in words if not word.user & 1])[12]
+    words += [half(second_read, False, 0, 1, 127), half(second_read + 1, True, 0, 1, 127), request(second_read + 2),
+              data(second_read + 5, True), data(second_read + 10, value=ones)]
+
+    modulator = Modulator(tables, skew_taps=skew_taps, revision="eco")
+    result = modulator.run(words)
+    if result.commits != [(24, commit_read), (commit_read + 20, second_read),
+                          (second_read + 2, result.read_edges[-2])]:
+        raise AssertionError("the ECO case commits at %s" % result.commits)
+    if [word.edge for word in result.dropped] != [26, 27, 33, second_read + 1]:
+        raise AssertionError("the ECO case drops the words of edges %s" % [word.edge for word in result.dropped])
+
+    # A data word written in a read clock waits, and the port may then hold
+    # back the next word, so no data word is accepted one to three clocks
+    # before another word's read.
+    data_words = [word for word in words if not word.user & 1]
+    for word, own_read in zip(data_words, result.read_edges):
+        if any(word.edge < read <= word.edge + 3 and read != own_read for read in result.read_edges):
+            raise AssertionError("data word at edge %d meets a buffer read" % word.edge)
+
+    pins_i = result.pin_samples(RAIL_I)
+    pins_q = result.pin_samples(RAIL_Q)
+    start = 4 * result.frame_windows[0] + modulator.reference
+    lines = 4 * (result.first_window[-1] + SLOT_CLOCKS - result.frame_windows[0] + 2 * WINDOW_SYMBOLS + 2)
+
+    with open(os.path.join(out, "stream_eco_words.hex"), "w", newline="\n") as handle:
+        handle.write("// generated by model/anatase_model.py, ECO revision, %d words, seed 0x%x, "
+                     "acceptance edge, tuser, tlast, tdata\n" % (len(words), seed))
+        for word in words:
+            handle.write("%03x %x %x %016x\n" % (word.edge, word.user & 3, word.last, word.data))
+
+    with open(os.path.join(out, "stream_eco_dac.hex"), "w", newline="\n") as handle:
+        handle.write("// generated by model/anatase_model.py, ECO revision, rrc_a035 active and rrc_a025 in the "
+                     "shadow bank of both rails, reset registers, SKEW_TAPS %d, first line at the I sample that "
+                     "dac_frame marks, Q of the same sample time\n" % skew_taps)
+        for pin in range(start, start + lines):
+            handle.write("%03x %03x\n" % (pins_i[pin] & 0xFFF, pins_q[pin] & 0xFFF))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
@@ -366,9 +439,11 @@ def main():
     parser.add_argument("--skew-taps", type=int, default=8)
     parser.add_argument("--words", type=int, default=40)
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=0x5EED0A35)
+    parser.add_argument("--eco-seed", type=lambda text: int(text, 0), default=0x5EED0EC0)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     stream_case(args.out, args.tables or args.out, args.skew_taps, args.words, args.seed)
+    eco_case(args.out, args.tables or args.out, args.skew_taps, args.eco_seed)
 
 
 if __name__ == "__main__":

@@ -188,7 +188,7 @@ def test_configuration_decode():
     assert all(table == flat(0) for key, table in result.tables.items() if key[0] == 0)
 
     modulator = model.Modulator(tables(flat(0), flat(0)))
-    register_writes, _ = modulator.decode(words, result.first_window)
+    register_writes = modulator.decode(words, result.read_edges)[0]
     assert register_writes == [(17, 0x05, 0x123)], register_writes
 
 
@@ -245,44 +245,99 @@ def test_idle_pairs_and_cadence():
 
 
 # ECO REVISION
-def test_eco_swap_on_frame_start():
-    bank_tables = tables(flat(1600), flat(0)) | tables(flat(0), flat(3200), bank=1)
-    words = [
-        data(1, 0, frame=True),
-        swap(10),
-        table_half(11, False, 0, 1, 0, 0x0C800C80),               # dropped while armed
-        table_half(12, True, 0, 1, 0, 0x0C800C80),
-        swap(13),                                                 # dropped while armed
-        data(20, 0),
-        data(21, 0, frame=True),                                  # the swap word
-        table_half(200, False, 0, 0, 0, 0x00100010),              # after dac_frame, to bank 0
-        table_half(201, True, 0, 0, 0, 0x00100010),
+BANK_TABLES = tables(flat(1600), flat(0)) | tables(flat(0), flat(3200), bank=1)
+
+
+def eco(words, revision="eco"):
+    return model.Modulator(BANK_TABLES, revision=revision).run(words)
+
+
+def test_eco_commit_on_next_frame_start():
+    # zero, one and three frame starts in the buffer when the swap request arrives
+    for frames_before in (0, 1, 3):
+        words = [data(edge, edge, frame=edge > 4 - frames_before) for edge in (1, 2, 3, 4)]
+        words += [swap(5), data(6, 0), data(7, 0, frame=True), data(8, 0, frame=True)]
+        result = eco(words)
+
+        # reads at 4, then one slot of 32 clocks for each word ahead
+        assert result.read_edges == [4, 36, 68, 100, 132, 164, 196], result.read_edges
+        assert result.commits == [(5, 164)], result.commits
+        assert result.bank[165] == 0 and result.bank[166] == 1
+        assert result.bank.index(1) == 166 and all(bank == 1 for bank in result.bank[166:])
+        for first in result.frame_windows[:frames_before]:
+            assert result.bank[first] == 0
+
+        # dac_frame after edge 166 + 10 in lane 2 marks the first sample of the new bank
+        assert result.frame_clocks()[frames_before] == (176, 2), result.frame_clocks()
+        pins_i = result.pin_samples(model.RAIL_I)
+        pins_q = result.pin_samples(model.RAIL_Q)
+        pin = 4 * 166 + 2
+        assert [pins_i[pin + offset] for offset in (-4, -1, 0, 4)] == [100, 100, 200, 200]
+        assert [pins_q[pin + offset] for offset in (-2, 1, 2, 6)] == [100, 100, 200, 200]
+
+    # the base revision swaps three clocks after the request
+    assert eco(words, revision="base").bank.index(1) == 8
+
+
+def test_eco_drop_window_start():
+    entry = pack([-16, -32, -48, -64])
+    before = [table_half(8, False, 0, 0, 9, entry & 0xFFFFFFFF), table_half(9, True, 0, 0, 9, entry >> 32)]
+    armed = [
+        table_half(11, False, 1, 1, 5, 0x11111111),               # low half at a + 1
+        table_half(12, True, 1, 1, 5, 0x22222222),                # dropped
+        swap(13),                                                 # dropped
+        register(15, 0x14, 3),
+        data(16, 0, frame=True),
     ]
-    result = model.Modulator(bank_tables, revision="eco").run(words)
-    commit = result.first_window[2]
-    assert commit == 70
-    assert result.bank.index(1) == commit and result.bank[commit - 1] == 0
-    assert all(bank == 1 for bank in result.bank[commit:])
-    assert result.tables[(1, 0, 1)] == flat(3200)
-    assert result.tables[(0, 0, 1)][0] == 0
-    assert result.tables[(0, 0, 0)][0] == 0x0010001000100010
-    assert result.outside_guarantee == []
+    words = [data(1, 0, frame=True)] + before + [swap(10)] + armed
+    result = eco(words)
+    assert result.commits == [(10, 36)], result.commits
+    assert result.dropped == [armed[1], armed[2]], result.dropped
 
-    pins_i = result.pin_samples(model.RAIL_I)
-    pins_q = result.pin_samples(model.RAIL_Q)
-    edge, lane = result.frame_clocks()[1]
-    pin = 4 * (edge - 10) + lane
-    assert pins_i[pin - 1] == 100 and pins_i[pin] == 200
-    assert pins_q[pin + 1] == 100 and pins_q[pin + 2] == 200
+    # the write ahead of the request lands in the incoming bank, the dropped one nowhere
+    assert result.tables[(1, 0, 0)][9] == entry
+    assert result.tables[(1, 1, 1)][5] == pack([3200] * 4)
+    assert result.tables[(0, 1, 1)][5] == pack([0] * 4)
+    assert result.bank.index(1) == 38 and result.bank[-1] == 1
 
-    # a load between the commit and dac_frame has no specified outcome
-    early = words[:7] + [table_half(75, False, 0, 0, 1, 0)] + words[7:]
-    assert model.Modulator(bank_tables, revision="eco").run(early).outside_guarantee == [early[7]]
+    # a register write acts as in the base revision
+    base = model.Modulator(BANK_TABLES).decode(words, result.read_edges)[0]
+    assert model.Modulator(BANK_TABLES, revision="eco").decode(words, result.read_edges)[0] == base == [(15, 0x14, 3)]
 
-    # the base revision takes both swaps and the write between them
-    base = model.Modulator(bank_tables).run(words)
-    assert base.bank.index(1) == 13 and base.bank[16] == 0
-    assert base.tables[(0, 0, 1)][0] == 0x0C800C800C800C80
+
+def test_eco_drop_window_end():
+    # the committing frame start is read at f = 36, so words up to edge 37 meet the swap
+    head = [data(1, 0, frame=True), swap(10), data(11, 0, frame=True)]
+    high = pack([48, 48, 48, 48]) >> 32
+
+    result = eco(head + [table_half(36, False, 0, 1, 7, 0x00300030), table_half(37, True, 0, 1, 7, high)])
+    assert result.commits == [(10, 36)]
+    assert len(result.dropped) == 1 and result.dropped[0].edge == 37
+    assert result.tables[(0, 0, 1)][7] == 0 and result.tables[(1, 0, 1)][7] == pack([3200] * 4)
+
+    # a low half at f + 1 stays pending, and its high half at f + 2 goes to the old active bank
+    result = eco(head + [table_half(37, False, 0, 1, 7, 0x00300030), table_half(38, True, 0, 1, 7, high)])
+    assert result.dropped == []
+    assert result.tables[(0, 0, 1)][7] == pack([48] * 4)
+    assert result.tables[(1, 0, 1)][7] == pack([3200] * 4)
+
+    # a swap request at f + 1 is dropped, one at f + 2 arms the next swap
+    result = eco(head + [swap(37), data(40, 0, frame=True)])
+    assert result.commits == [(10, 36)] and result.bank[-1] == 1
+    result = eco(head + [swap(38), data(40, 0, frame=True)])
+    assert result.commits == [(10, 36), (38, 68)], result.commits
+    assert result.bank.index(1) == 38 and result.bank.index(0, 38) == 70
+
+
+def test_eco_second_request_while_armed():
+    words = [swap(1), swap(2), data(3, 0), swap(4), data(5, 0, frame=True), data(6, 0, frame=True)]
+    result = eco(words)
+    assert result.read_edges[:2] == [6, 38]
+    assert result.commits == [(1, 38)] and result.dropped == [words[1], words[3]]
+    assert result.bank.index(1) == 40 and result.bank[-1] == 1
+
+    # three requests in the base revision leave bank 1 active after three toggles
+    assert eco(words, revision="base").bank.index(1) == 4
 
 
 def main():
