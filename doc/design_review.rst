@@ -11,7 +11,8 @@ R13 and R14.
 
 The last column names the bench run or CI check that covers each row. Every
 row but R5, R13 and R14 is covered by a test that passes in CI. Those three,
-and the ECO part of R1 and R6, wait for the ECO revision's bench.
+and the ECO part of R1 and R6, are covered by runs of the ECO revision's
+testbench, which pass on the ECO RTL.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ and the ECO part of R1 and R6, wait for the ECO revision's bench.
      - A read select drives chip enables, clock gates and address muxes at the
        address stage, and a copy registered one clock later drives the bank
        muxes.
-     - +test=swap, ECO bench
+     - +test=swap; ECO bench +test=eco_swap
    * - R2
      - The skew FIR's reference tap was left out of the latency and of
        ``dac_frame``. With r = 2 the first I sample leaves in lane 2, and with
@@ -60,20 +61,21 @@ and the ECO part of R1 and R6, wait for the ECO revision's bench.
        and F2. Configuration bypasses the buffer, so the swap lands on F1 or
        F2 depending on the fill.
      - serious
-     - The buffer write address of the first frame-start word accepted after
-       the request is recorded, and the swap commits on that word.
-     - ECO bench
+     - The buffer write address of the committing frame start, the first
+       frame start accepted after the swap request, is recorded, and the swap
+       commits on that word.
+     - ECO bench +test=eco_swap, +test=model
    * - R6
      - In the base revision a write packet followed at once by a swap can
        commit the swap before the last write, if the write path is deeper. In
-       the ECO, writes sent after the swap word overwrite the incoming table,
+       the ECO, writes sent after the swap request overwrite the incoming table,
        and a write in the commit clock meets the first read of a single-port
        macro.
      - serious
      - Table writes and swaps pass through one ordered pipeline. The ECO part
        of the fix held configuration off until the commit and let a second
        request cancel the first. R13 and R14 replaced it.
-     - +test=swap, ECO bench
+     - +test=swap; ECO bench +test=eco_swap, +test=model
    * - R7
      - ``s_axis_tready`` was high in the clock in which the ingest enters
        reset, so a word was handshaken on the edge that clears the port
@@ -125,16 +127,16 @@ and the ECO part of R1 and R6, wait for the ECO revision's bench.
        during the wait and idle bits go out inside a frame.
      - serious
      - No hold-off. Register writes act at once, and table writes and swap
-       words are dropped from an armed swap to its commit.
-     - ECO bench (not built yet)
+       requests are dropped from an armed swap to its commit.
+     - ECO bench +test=eco_swap, +test=model
    * - R14
      - ECO: table writes sent after a swap request went to the incoming bank,
        so a sender that starts on the next table corrupts the one about to
        become active.
      - serious
      - The drop rule of R13. The sender may load tables again once
-       ``dac_frame`` has marked the swap word's frame.
-     - ECO bench (not built yet)
+       ``dac_frame`` has marked the committing frame start's frame.
+     - ECO bench +test=eco_swap, +test=model
    * - not adopted
      - Setting SKEW_TAPS to bring the cell count nearest the planned size was
        read as logic added to reach a size.

@@ -243,7 +243,7 @@ contents are not changed by reset and are undefined after power-up.
 An entry holds four 16-bit two's-complement partial sums, phase 0 in bits
 15:0 and phase 3 in bits 63:48.
 
-A bank swap word toggles the active bank of all eight tables together. A swap
+A swap request toggles the active bank of all eight tables together. A swap
 accepted at edge a takes effect for the table reads from edge a + 4 on: every
 symbol whose windows are read at or after that edge uses the new bank on both
 rails, and every earlier symbol the old one. No sample mixes the banks. Two

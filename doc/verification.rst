@@ -74,11 +74,13 @@ no conforming stimulus can show the difference.
 Reference model
 ---------------
 
-``model/anatase_model.py`` follows the interface note bit by bit.
-``model/test_model.py`` has 13 hand-checked cases, and each was seen to fail on
-a broken copy of the model. The ``model`` run of the testbench replays the
-model's stream case against the RTL, so bench, model and RTL are seen to agree
-on 5,184 samples.
+``model/anatase_model.py`` follows the interface note bit by bit, in the base
+revision or, with ``revision="eco"``, in the ECO revision. It has no reset.
+``model/test_model.py`` has 16 hand-checked cases, four of them on the ECO
+rule, and each was seen to fail on a broken copy of the model. The ``model``
+run of the testbench replays the model's stream case against the RTL, so bench,
+model and RTL are seen to agree on 5,184 samples. The generator also writes an
+ECO case, which the ECO testbench replays (see below).
 
 Own checks
 ----------
@@ -111,18 +113,110 @@ Own checks
      - the layout's last netlist equal to the RTL, with ``scan_en`` at 0
      - a netlist with one NAND swapped for a NOR
 
-ECO test plan
+ECO testbench
 -------------
 
-The ECO revision's bench is not built yet. It must cover these cases, which
-the interface note's ECO section settles:
+The ECO revision's testbench is the base testbench with the patch
+``eco/tb.patch``, which ``make eco-src`` applies to the copy under
+``build/eco/src``. Its scoreboard follows the interface note's ECO section. A
+swap request accepted at edge a arms the swap, and the first frame start
+accepted after it becomes the committing frame start. When the buffer reads
+that word at edge f, the table reads from edge f + 3 use the new bank. Table
+high halves and swap requests accepted from edge a + 1 to f + 1 are dropped,
+and low halves stay pending. A reset disarms the swap. A swap request alone
+never commits, so the setup swaps of the base runs are followed by a frame
+start in the fill pattern and wait for the commit. The base runs are otherwise
+unchanged.
 
-* a swap with zero, one and several frame starts already in the buffer when
-  the swap word arrives, committing on the first frame start accepted after
-  it (R5)
-* the commit compared sample by sample, Q switching two samples after I (R1)
-* table writes and a second swap word while a swap is armed, which are dropped
-  (R6, R13, R14)
-* a configuration packet right behind the frame start of the swap word, with
-  no gap in the frame (R13)
-* register writes while a swap is armed, which act at once
+The sign-off command allows twelve runs for a bench, so the ECO cases share two
+new runs, and the ``model`` run also replays the model's ECO case. The full
+buffer makes ``eco_swap`` as long as ``workload``, and it has the same
+watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``eco_swap``
+     - * R1: four commits between banks that hold one entry each, checked
+         at the pins around the committing frame's first symbol for four
+         delay pairs (I on the sample that ``dac_frame`` marks, Q two samples
+         later plus the delay difference), then ten commits between random
+         banks in a running stream
+       * R5: a swap request with an empty buffer and with 0, 1, 3 and 5
+         frame starts waiting in the buffer, a committing frame start
+         accepted from four clocks to zero before a read slot (two clocks
+         before, it waits in the holding register), and six requests in a
+         stream with a frame start in every second word
+       * R5: a commit on a lone frame start, then a full buffer while the
+         next swap is armed, so the old committing frame start's buffer
+         address comes round again one word before the new one
+       * the commit behind a full buffer, at most 8,192 + 16 clocks after
+         the committing frame start's acceptance (8,192 seen)
+       * R6, R13, R14: table entries and swap requests at edges a - 2 to
+         a + 5 and f to f + 2, each placed at its edge and checked to be
+         accepted there, with entries 0 and 127 of both banks read afterwards
+         by all-ones and all-zeros words
+       * R13: a packet of register writes, table entries and a second swap
+         request right behind the committing frame start, with no read slot
+         missed in the frame, and a whole table load behind it
+       * register writes while armed, checked while the swap is still armed
+   * - ``eco_reset``
+     - minimum-length resets while armed with no frame start, with the
+       committing frame start still in the buffer, and with the first reset
+       edge at each edge from f - 2 to f + 5, and a swap request as the first
+       word after reset, with and without a swap armed before the reset
+   * - ``model``
+     - after the base case, the model's ECO case of 46 words: three commits,
+       two frame starts waiting at the first swap request, a high half and a
+       swap request at a + 2 and a + 3, a packet right behind the committing
+       frame start, entry halves at f + 1 and f + 2 and at f and f + 1, and a
+       swap request at f + 2
+
+We ran ``make eco-sim`` on the ECO RTL, ``make sim`` on the base RTL, and the
+ECO testbench built with the base RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - Result
+   * - ECO testbench, ECO RTL
+     - 12
+     - all pass; ``eco_swap`` checks 208,418 samples in 27,446 clocks,
+       ``eco_reset`` 36,682 in 5,691, and ``model`` finds 0 of 5,184 base and 0
+       of 2,368 ECO case lines differing
+   * - base testbench, base RTL
+     - 10
+     - all pass
+   * - ECO testbench, base RTL
+     - 12
+     - ``eco_swap``, ``eco_reset``, ``model``, ``config``, ``swap``, ``reset``
+       and ``extreme`` fail, as they should
+
+``signoff run signoff/anatase_mod_eco.toml --only
+lock,design,bench,coverage,mutants`` passes every check it ran. Line and branch
+coverage of the ECO RTL is 100% (420 lines, 140 branches), and 29 of 30
+mutants over all modules and 19 of 20 in control logic were caught. The two
+survivors are the lost resets of the bank mux select and of the I history of
+the integer delay, the same registers as in the base revision (see Mutants).
+
+We also ran the mutant check with the ECO testbench cut down to ``eco_swap``,
+``eco_reset`` and ``model``, with three draws (seeds 1 to 3), to see what the
+ECO runs catch on their own. They caught every mutant in the swap, commit and
+bank select logic but one: the buffer write term of the condition that marks
+the committing frame start as written, stuck at 1. The whole ECO testbench
+leaves it too (seed 2: 30 of 30 and 18 of 20 caught, with this mutant and the
+lost reset of the matrix's frame flag surviving). We found no stimulus within
+the interface note that shows it. A committing frame start that waits in the
+holding register at a read slot, and one whose buffer address comes round
+again, were added for it and did not catch it. It stays listed as a survivor.
+The other survivors of the cut-down runs lie in the skew FIR and matrix
+arithmetic, the buffer-full flags and the configuration decoder, which the
+base runs cover.
+
+The Python model has no reset, so a reset while armed is checked only against
+the testbench's own scoreboard. The four-state simulation and the gate-level
+runs of the ECO bench were not run for this note.
