@@ -213,6 +213,15 @@ lost reset of the matrix's frame flag surviving). We found no stimulus within
 the interface note that shows it. A committing frame start that waits in the
 holding register at a read slot, and one whose buffer address comes round
 again, were added for it and did not catch it. It stays listed as a survivor.
+Reading the RTL shows why. The mutant marks the committing frame start as
+written from the clock after it enters the holding register, and keeps the
+mark while the holding register still has it after the commit. A false
+commit would need a buffer read of the recorded address while the mark is
+early or stale. An early mark lasts only while a read delays the write, and
+the next read is 32 clocks away. A stale mark lasts only until the next data
+word enters the holding register, and until then the buffer is empty. So no
+conforming stimulus shows it, and we take it as equivalent to the RTL. This
+rests on that reading, not on a proof.
 The other survivors of the cut-down runs lie in the skew FIR and matrix
 arithmetic, the buffer-full flags and the configuration decoder, which the
 base runs cover.
