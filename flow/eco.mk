@@ -12,6 +12,9 @@ ECO_STAMP := $(subst /,_,$(ECO_LAYOUT_DIR))
 STAMP_FILES_eco_patch = $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v scripts/eco_patch.py
 STAMP_FILES_$(ECO_STAMP)_eco = $(ECO_PATCH) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/eco.tcl
 
+# The base folder's rules make the ECO database. A sub-make in the ECO
+# folder takes it as given and leaves these out.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(STAMPS)/eco_patch.sha: $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v
 $(STAMPS)/$(ECO_STAMP)_eco.sha: $(ECO_PATCH) $(LAYOUT_DIR)/6_final.odb
 
@@ -28,6 +31,7 @@ $(ECO_LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/$(ECO_STAMP)_eco.sha
 		LAYOUT_RESULTS=$(ECO_LAYOUT_DIR) $(PNR) flow/eco.tcl >$(ECO_LAYOUT_DIR)/logs/6_eco.log 2>&1 \
 		|| { tail -n 30 $(ECO_LAYOUT_DIR)/logs/6_eco.log; exit 1; }; \
 		echo "6_eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT_DIR)/logs/6_eco.log
+endif
 
 # The folder's own stages from the routed database on, with the ECO stage's
 # database taken as given
