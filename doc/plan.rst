@@ -291,3 +291,32 @@ The RTL is frozen at commit 7b45ba0, and the outline with it:
 The floorplan stage takes this core as given and stops if a netlist no longer
 fills it to 50% within 2 points. A later RTL change needs a reason from a
 report, a review finding or a failing test, recorded in ``runs/``.
+
+ECO revision
+------------
+
+The ECO changes when a bank swap commits and nothing else. Its RTL and
+testbench changes are patches in ``eco/``, which make applies to a copy of the
+frozen sources, so that make still rebuilds the base database exactly. The
+patched RTL adds 14 registers and removes two:
+
+* ``u_config.swap_armed`` arms a swap on the swap request and drops table
+  writes and further requests until the commit.
+* ``u_ingest.hold_commit`` and ``commit_tagged`` mark the first frame start
+  that enters the holding register while armed.
+* ``u_ebuf.commit_address``, ``commit_written`` and ``word_commit`` record the
+  buffer address of that word and flag its read.
+* ``u_bank.swap_commit`` toggles the read select as the word's first bit pair
+  enters the windows. The mux select still follows one clock later.
+
+The ECO stage works on the routed base database. A synthesis of the patched
+RTL gives the new registers' and the changed registers' fan-in cones, which
+are copied into the database down to nets that the routed design already
+carries, and the cells left without a load are swept. New cells take the
+place of fill cells next to the logic that they join, new registers take the
+nearest free-running ``mod_clk`` leaf net and join the scan chain of their
+nearest register, and only the nets that changed are rerouted. The bank
+select's fence kept whitespace for the ECO, but the new logic sits in the
+ingest, buffer and configuration area that feeds it, so the fence took none of
+it. Macros, pins, the clock buffers and gates and the grid stay as they were,
+and the ECO may add or resize at most 200 cells and move at most 500.
