@@ -10,9 +10,9 @@ was then fixed. A second reading of the plan, on the ECO's swap rules, gave
 R13 and R14.
 
 The last column names the bench run or CI check that covers each row. Every
-row but R5, R13 and R14 is covered by a test that passes in CI. Those three,
-and the ECO part of R1 and R6, are covered by runs of the ECO revision's
-testbench, which pass on the ECO RTL.
+row is covered by a test that passes in CI. R5, R13 and R14, and the ECO part
+of R1 and R6, are covered by runs of the ECO revision's testbench, which CI
+runs on the patched RTL.
 
 .. list-table::
    :header-rows: 1
