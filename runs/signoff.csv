@@ -16,3 +16,21 @@ anatase_mod-base,setup_slack_ns,0.028572
 anatase_mod-base,synth_cells,44218
 anatase_mod-base,timed_endpoints,25124
 anatase_mod-base,wire_length_um,331152
+anatase_mod-eco,bench_latency_cycles,12
+anatase_mod-eco,bench_steady_end_ns,23177.7
+anatase_mod-eco,bench_steady_start_ns,1334.5
+anatase_mod-eco,bench_throughput_mbps,2250.2
+anatase_mod-eco,cell_area_um2,7395.38
+anatase_mod-eco,core_area_um2,20838
+anatase_mod-eco,die_area_um2,22179.6
+anatase_mod-eco,eco_cells_changed,68
+anatase_mod-eco,excepted_endpoints,4
+anatase_mod-eco,exceptions,6
+anatase_mod-eco,hold_slack_ns,0.005795
+anatase_mod-eco,max_delays_ns,10.8888
+anatase_mod-eco,period_ns,0.8888
+anatase_mod-eco,power_mw,51.2155
+anatase_mod-eco,setup_slack_ns,0.022921
+anatase_mod-eco,synth_cells,44104
+anatase_mod-eco,timed_endpoints,25172
+anatase_mod-eco,wire_length_um,331901
