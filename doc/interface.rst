@@ -224,8 +224,8 @@ bits of the 16-bit value field that the width gives are used.
      - Q integer delay, 0 to 15 samples
 
 r is the skew FIR's reference tap, floor((``SKEW_TAPS`` - 1) / 2). With the
-planned 6 taps r is 2. A register write to address k at or above ``SKEW_TAPS``
-in the coefficient range is dropped.
+8 taps that the block is built with, r is 3. A register write to address k at
+or above ``SKEW_TAPS`` in the coefficient range is dropped.
 
 A register write accepted at edge a is in its register after edge a + 2. The
 samples that leave the DAC port in the 16 clocks after edge a + 2 may be
@@ -436,8 +436,11 @@ The ECO revision changes only when a bank swap commits. Two words take part.
 The swap request is the configuration word with opcode ``0x04``. The committing
 frame start is the first data word with ``s_axis_tuser[1]`` high that is
 accepted after the swap request. The swap request arms the swap, and the swap
-commits on the committing frame start's first symbol. Every other rule of this
-note holds in both revisions.
+commits on the committing frame start's first symbol. In the ECO revision this
+section replaces the swap timing and the ordered pipeline of table writes and
+swaps given under Tables, and the rows for a swap with a table write and for
+two swaps under Where requests meet. Every other rule of this note holds in
+both revisions.
 
 Let a swap request be accepted at edge a while no swap is armed. The swap is
 armed from edge a + 1. Let f be the edge at which the buffer memory samples the
@@ -482,4 +485,7 @@ clocks of the committing frame start's acceptance. The wait from the swap
 request is that plus the time the framer takes to send its next frame start.
 
 A reset disarms a swap. After it bank 0 is active, as in the base revision, and
-a swap request accepted in the first clock after the reset arms a swap.
+a swap request accepted in the first clock after the reset arms a swap. The
+buffer address recorded for the committing frame start is the one register
+that reset does not clear. It is read only while its written flag is set, and
+reset clears that flag.

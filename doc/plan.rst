@@ -295,7 +295,8 @@ report, a review finding or a failing test, recorded in ``runs/``.
 ECO revision
 ------------
 
-The ECO changes when a bank swap commits and nothing else. Its RTL and
+The ECO changes when a bank swap commits, and drops table writes and swap
+requests while a swap is armed. Its RTL and
 testbench changes are patches in ``eco/``, which make applies to a copy of the
 frozen sources, so that make still rebuilds the base database exactly. The
 patched RTL adds 14 registers and removes two:

@@ -67,7 +67,7 @@ diff -ruN a/rtl/mod_bank_select.sv b/rtl/mod_bank_select.sv
    input  logic clk,
    input  logic reset,
 -  input  logic swap_request,
-+  input  logic word_commit,   // committing frame start in the word register
++  input  logic word_commit,   // committing frame start on the buffer output
 +  output logic swap_commit,
    output logic read_select,   // bank read at the table address stage
    output logic mux_select     // bank taken by the bank muxes
@@ -171,7 +171,7 @@ diff -ruN a/rtl/mod_ebuf.sv b/rtl/mod_ebuf.sv
    output logic [63:0] word_data,
 -  output logic        word_frame
 +  output logic        word_frame,
-+  output logic        word_commit   // word register holds the committing frame start
++  output logic        word_commit   // committing frame start on the buffer output
  );
  
    logic [7:0]   write_address;
@@ -224,7 +224,7 @@ diff -ruN a/rtl/mod_ingest.sv b/rtl/mod_ingest.sv
 +  output logic        hold_frame,
 +
 +  input  logic        swap_armed,
-+  output logic        hold_commit   // holding register has the committing frame start
++  output logic        hold_commit   // holding register last loaded with the committing frame start
  );
  
    logic       ready;
