@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed netlist from a synthesis of the changed RTL.
-
-Both netlists are simulated on the same random words, with every register,
-macro output and input port as a source named alike in both, and scan_en at 0.
-An input of a register, macro or clock gate of the new synthesis whose word
-differs from the routed design's is rewired. Its cone is copied from the new
-synthesis gate by gate, down to nets whose word some routed net already
-carries (or carries inverted, through one new inverter). Cells of the routed
-netlist that then drive nothing are swept. The result is a Tcl file of lists
-that the ECO stage applies to the routed database.
-"""
 import argparse
 import collections
 import gzip
@@ -261,6 +250,10 @@ def reaching(netlist, sources):
     return reached
 
 
+# The patched synthesis and the routed base netlist are simulated on the same
+# random words, with registers, macro outputs and input ports as sources named
+# alike in both. A changed register input gets its cone copied from the
+# patched synthesis down to nets whose word a routed net already carries.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--eco", required=True, help="synthesis of the changed RTL")
