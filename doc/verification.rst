@@ -152,6 +152,11 @@ watchdog.
        * R5: a commit on a lone frame start, then a full buffer while the
          next swap is armed, so the old committing frame start's buffer
          address comes round again one word before the new one
+       * R5: a swap request as the next word after a lone committing frame
+         start, then 257 data words without a frame start at line rate, so
+         that a data word is written at the old frame start's buffer address
+         while the new swap waits, with both rails checked to hold the bank up
+         to the next frame's first symbol
        * the commit behind a full buffer, at most 8,192 + 16 clocks after
          the committing frame start's acceptance (8,192 seen)
        * R6, R13, R14: table entries and swap requests at edges a - 2 to
@@ -185,7 +190,7 @@ ECO testbench built with the base RTL:
      - Result
    * - ECO testbench, ECO RTL
      - 12
-     - all pass; ``eco_swap`` checks 208,418 samples in 27,446 clocks,
+     - all pass; ``eco_swap`` checks 274,194 samples in 35,668 clocks,
        ``eco_reset`` 36,682 in 5,691, and ``model`` finds 0 of 5,184 base and 0
        of 2,368 ECO case lines differing
    * - base testbench, base RTL
@@ -207,24 +212,36 @@ We also ran the mutant check with the ECO testbench cut down to ``eco_swap``,
 ``eco_reset`` and ``model``, with three draws (seeds 1 to 3), to see what the
 ECO runs catch on their own. They caught every mutant in the swap, commit and
 bank select logic but one: the buffer write term of the condition that marks
-the committing frame start as written, stuck at 1. The whole ECO testbench
-leaves it too (seed 2: 30 of 30 and 18 of 20 caught, with this mutant and the
-lost reset of the matrix's frame flag surviving). We found no stimulus within
-the interface note that shows it. A committing frame start that waits in the
-holding register at a read slot, and one whose buffer address comes round
-again, were added for it and did not catch it. It stays listed as a survivor.
-Reading the RTL shows why. The mutant marks the committing frame start as
-written from the clock after it enters the holding register, and keeps the
-mark while the holding register still has it after the commit. A false
-commit would need a buffer read of the recorded address while the mark is
-early or stale. An early mark lasts only while a read delays the write, and
-the next read is 32 clocks away. A stale mark lasts only until the next data
-word enters the holding register, and until then the buffer is empty. So no
-conforming stimulus shows it, and we take it as equivalent to the RTL. This
-rests on that reading, not on a proof.
-The other survivors of the cut-down runs lie in the skew FIR and matrix
-arithmetic, the buffer-full flags and the configuration decoder, which the
-base runs cover.
+the committing frame start as written, stuck at 1. The whole ECO testbench of
+that time left it too (seed 2: 30 of 30 and 18 of 20 caught, with this mutant
+and the lost reset of the matrix's frame flag surviving). The other survivors
+of the cut-down runs lie in the skew FIR and matrix arithmetic, the buffer-full
+flags and the configuration decoder, which the base runs cover.
+
+A review of the ECO found a conforming stimulus that shows this mutant. At line
+rate (one data word every 32 clocks) the framer sends a swap request S1, a lone
+frame start F1 that commits it, and a second swap request S2 as the next word
+after F1. Then come 257 data words without a frame start and a frame start F2.
+The ECO RTL commits S1 on the first symbol of F1 and S2 on the first symbol of
+F2. The mutant keeps the mark, with F1's buffer address, while F1 stays in the
+holding register after the commit, so the mark is still set when S2 arms the
+next swap. It commits S2 when the buffer reads the data word that was written
+at F1's old address, 64 clocks before F2's first symbol.
+
+``eco_swap`` now contains this case, between the pin checks of R1 and the
+commits between random banks. The scoreboard checks every sample as in the
+other cases, and the case also checks that both rails show the held bank for
+the last 96 clocks before F2's first symbol and the new bank from that symbol
+on. The run takes 35,668 clocks (0.3 s in the simulator), within its watchdog
+of 60,000 clocks.
+
+We ran ``eco_swap`` on a scratch copy of the ECO RTL in which ``mod_ebuf.sv``
+sets ``commit_written`` on ``hold_commit`` alone instead of ``buffer_write &
+hold_commit``. The run ends with ``BENCH FAIL`` and 600 errors. The first is at
+edge 11,164, where ``dac_i`` shows the new bank 256 samples (64 clocks) before
+F2's first symbol. The sign-off mutant check above was run again with the new
+case and gave the same result, but its draw does not contain this mutant. The
+draw of seed 2, which does, was not run again.
 
 The Python model has no reset, so a reset while armed is checked only against
 the testbench's own scoreboard. The four-state simulation and the gate-level

@@ -258,7 +258,7 @@
      flush();
      wait_idle();
      clocks(40);
-@@ -1891,6 +1954,606 @@
+@@ -1891,6 +1954,663 @@
      $display("model case: %0d lines, %0d differ from the pins, %0d from the bench", CASE_LINES, model_misses,
               bench_misses);
      clocks(20);
@@ -466,6 +466,62 @@
 +    end
 +  endtask
 +
++  // R5: a swap request as the next word after a lone committing frame start,
++  // then a whole turn of buffer addresses at line rate before the next frame
++  // start. The data word written at the old frame start's address must not
++  // commit the new swap, so the bank is checked up to the frame's first symbol.
++  task automatic address_turn_case(input int held_bank [4], input int next_bank [4]);
++    longint commits_before;
++    longint start;
++    longint observed_before;
++    longint first_i;
++    longint first_q;
++    int expected;
++
++    quiet();
++    clocks(40);
++    commits_before = commits;
++    swap_banks();
++    send({$urandom, $urandom}, 2'b10);
++    flush();
++    wait_commit(commits_before + 1);
++    swap_banks();
++    flush();
++    expect_count("second swap request armed at", arm_edge, last_accept_edge);
++
++    // one data word per read slot, no frame start
++    start = edge_count;
++    for (int index = 1; index <= BUFFER_WORDS + 1; index++) begin
++      until_edge(start + SLOT_CLOCKS * index);
++      send({$urandom, $urandom});
++    end
++    until_edge(start + SLOT_CLOCKS * (BUFFER_WORDS + 2));
++    expect_count("commits before the next frame start", commits, commits_before + 1);
++    if (!swap_armed)
++      fail("the swap is no longer armed before its frame start");
++
++    observed_before = observed_frames;
++    send({$urandom, $urandom}, 2'b10);
++    flush();
++    wait_commit(commits_before + 2);
++    while (observed_frames == observed_before)
++      @(model_step);
++    clocks(8);
++
++    // the last three read slots before the frame start and its first symbol
++    first_i = 4*observed_frame_edge + REF_TAP % 4;
++    first_q = first_i + 2;
++    for (int offset = -12 * SLOT_CLOCKS; offset < 4; offset++) begin
++      expected = (offset < 0) ? held_bank[offset & 3] / 16 : next_bank[offset] / 16;
++      if (!predicted_known[sample_slot(first_i + offset)] || !predicted_known[sample_slot(first_q + offset)])
++        fail($sformatf("address turn: sample %0d from the frame start is not predicted", offset));
++      if (seen_i[sample_slot(first_i + offset)] != expected || seen_q[sample_slot(first_q + offset)] != expected)
++        fail($sformatf("address turn: sample %0d from the frame start shows I %0d Q %0d, expected %0d", offset,
++                       seen_i[sample_slot(first_i + offset)], seen_q[sample_slot(first_q + offset)], expected));
++    end
++    clocks(20);
++  endtask
++
 +  // R1: both rails change banks on the committing frame's first symbol.
 +  task automatic rails_cases();
 +    int pairs [4][2];
@@ -486,6 +542,7 @@
 +        rails_switch(pairs[index][0], pairs[index][1], BANK_SECOND, BANK_FIRST);
 +    write_register(REG_DELAY_I, 16'd0);
 +    write_register(REG_DELAY_Q, 16'd0);
++    address_turn_case(BANK_SECOND, BANK_FIRST);
 +
 +    // random banks, so that an entry from the macro that was not read shows
 +    fill_level = 0;
@@ -865,7 +922,7 @@
    endtask
  
    // MAIN
-@@ -1922,6 +2585,8 @@
+@@ -1922,6 +2642,8 @@
        "extreme": test_extreme();
        "mbus": test_mbus();
        "model": test_model();
@@ -874,7 +931,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_bench();
-@@ -1930,7 +2595,7 @@
+@@ -1930,7 +2652,7 @@
    initial begin : watchdog
      watchdog_ns = 60000.0 * 0.8888;
      #1;
