@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had taken no
-part in it and who were given only the requirements and the plan. Each worked
-concrete cases through them step by step: ordinary traffic, limits, errors and
-mode changes, and the timing, area and power budgets, which they recomputed.
-Only faults that could be shown with a failing case were reported, and the plan
-was then fixed. A second reading of the plan, on the ECO's swap rules, gave
+The plan was reviewed before any design work, independently of its writing
+and from the requirements and the plan alone. Concrete cases were worked
+through them step by step: ordinary traffic, limits, errors and mode changes,
+and the timing, area and power budgets, which were recomputed. Only faults
+that could be shown with a failing case were reported, and the plan was then
+fixed. A second reading of the plan, on the ECO's swap rules, gave
 R13 and R14.
 
 The last column names the bench run or CI check that covers each row. Every
@@ -32,7 +32,7 @@ runs on the patched RTL.
      - A read select drives chip enables, clock gates and address muxes at the
        address stage, and a copy registered one clock later drives the bank
        muxes.
-     - +test=swap; ECO bench +test=eco_swap
+     - +test=swap, ECO bench +test=eco_swap
    * - R2
      - The skew FIR's reference tap was left out of the latency and of
        ``dac_frame``. With r = 2 the first I sample leaves in lane 2, and with
@@ -57,7 +57,7 @@ runs on the patched RTL.
      - 8,192 clocks, and plain-overwrite models of both macros.
      - +test=workload, +test=burst
    * - R5
-     - ECO: frame F1 is in the buffer and the swap packet arrives between F1
+     - ECO: frame F1 is in the buffer and the swap request arrives between F1
        and F2. Configuration bypasses the buffer, so the swap lands on F1 or
        F2 depending on the fill.
      - serious
@@ -75,7 +75,7 @@ runs on the patched RTL.
      - Table writes and swaps pass through one ordered pipeline. The ECO part
        of the fix held configuration off until the commit and let a second
        request cancel the first. R13 and R14 replaced it.
-     - +test=swap; ECO bench +test=eco_swap, +test=model
+     - +test=swap, ECO bench +test=eco_swap, +test=model
    * - R7
      - ``s_axis_tready`` was high in the clock in which the ingest enters
        reset, so a word was handshaken on the edge that clears the port
@@ -141,7 +141,7 @@ runs on the patched RTL.
      - Setting SKEW_TAPS to bring the cell count nearest the planned size was
        read as logic added to reach a size.
      - 
-     - The requirements allow 4 to 8 taps and treat the cell count as an
+     - The specification allows 4 to 8 taps and treats the cell count as an
        estimate until trial synthesis, and every tap serves the
        fractional-delay response, so the rule stands.
      - +test=frame, for the latency effect as in R2

@@ -6,11 +6,11 @@ elastic buffer and eight 128x64 shaping tables. It takes the framer's 64-bit
 stream on the west edge and drives the dual DAC on the east edge at four
 samples per rail per clock. The 528-bit memory read bus crosses it from south
 to north on its own clock. The outline is a rectangle about twice as wide as
-tall, near 200 x 100 um. That size is an estimate. It is fixed at RTL freeze
-from the scan-mapped netlist at 50% utilization.
+tall, a die of 208.494 x 106.380 um around a core of 204.174 x 102.060 um. It
+was fixed at RTL freeze from the scan-mapped netlist at 50% utilization.
 
 The block is delivered in two revisions. The base revision commits a bank
-swap a few clocks after its configuration word. The ECO revision holds a swap
+swap a few clocks after its swap request. The ECO revision holds a swap
 until the next transfer frame starts, so that both rails change on one
 symbol. Each revision is a hard macro of its own, and the top level
 instantiates one of them.
@@ -251,7 +251,7 @@ Power
 -----
 
 The supply pins are on M8 and M9. Inside the block the grid uses M1 and M2
-rails and M5 and M6 straps.
+rails, M5 and M6 straps, and M7 straps that join M6 to M8.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ rails and M5 and M6 straps.
      - 1.84% and 1.81% (estimate)
 
 The power in the macros is an estimate. Their typical-only views give
-16.3 mW on the workload, and the sign-off adds the power that the
+16.3 mW on the workload in run s002, and the sign-off adds the power that the
 specification assumes for them, 1.2 mW on each table macro and 0.6 mW on the
 buffer (10.2 mW in all). The IR drop is computed at the whole 51.2 mW, so it
 is an estimate too.
@@ -283,7 +283,8 @@ top level would need a denser grid in the block.
 Layers and cells
 ----------------
 
-* Signals are routed on M1 to M7. M8 and M9 carry only the supply pins.
+* Signals are routed on M2 to M7, within the M1 to M7 that the specification
+  allows. M8 and M9 carry only the supply grid and pins.
 * SLVT cells are at most 28% of the placed cells, not counting fill, decap
   and tap cells.
 * The SRAM timing views are typical only and serve every corner. Every path

@@ -8,9 +8,9 @@ samples per symbol, trims cross-rail skew, precompensates I/Q imbalance and
 drives four 12-bit samples per rail per clock to the DAC bus. A 528-bit memory
 bus passes through the block on its own clock.
 
-This note gives what is seen at the ports and registers. Edges are rising
-edges of ``mod_clk`` unless stated. "Accepted at edge a" means that
-``s_axis_tvalid`` and ``s_axis_tready`` are both high in the clock before edge a.
+Edges are rising edges of ``mod_clk`` unless stated. "Accepted at edge a" means
+that ``s_axis_tvalid`` and ``s_axis_tready`` are both high in the clock before
+edge a.
 
 Ports
 -----
@@ -244,7 +244,7 @@ An entry holds four 16-bit two's-complement partial sums, phase 0 in bits
 15:0 and phase 3 in bits 63:48.
 
 A swap request toggles the active bank of all eight tables together. A swap
-accepted at edge a takes effect for the table reads from edge a + 4 on: every
+accepted at edge a takes effect for the table reads from edge a + 4 on. Every
 symbol whose windows are read at or after that edge uses the new bank on both
 rails, and every earlier symbol the old one. No sample mixes the banks. Two
 swaps toggle twice.
@@ -404,23 +404,23 @@ Where requests meet
    * - Requests
      - Outcome
    * - buffer read and write in one clock
-     - the read takes the port; the write waits in the holding register
+     - the read takes the port, and the write waits in the holding register
    * - buffer full and a word offered
-     - ``s_axis_tready`` is low; the word waits at the port
+     - ``s_axis_tready`` is low, and the word waits at the port
    * - buffer empty at a read slot
      - idle pairs until a word is written, then read on the next edge
    * - table write and table read
-     - never on one memory: writes go to the shadow bank
+     - never on one memory, because writes go to the shadow bank
    * - swap and table write in the pipeline
      - in acceptance order
    * - two swaps
-     - both take effect; the second returns the first bank
+     - both take effect, and the second returns the first bank
    * - table entry cut by a data word, another configuration word, tlast or reset
      - the entry is dropped
    * - register write and samples in flight
      - up to 16 clocks of samples may use either value
    * - reset in a transfer
-     - words not yet sent are lost; see Reset
+     - words not yet sent are lost (see Reset)
 
 Test
 ----

@@ -8,8 +8,7 @@ block is one flat level in ASAP7 with nine SRAM macros, clocked by ``mod_clk`` a
 passes through the outline in two pipeline stages.
 
 What is seen at the ports and registers is specified in the interface note
-(Anatase-MOD interface). This note gives the structure, clocking, floorplan
-and budgets behind it.
+(Anatase-MOD interface).
 
 We keep the block flat. At this size a layout takes minutes, a partition would
 add views and flat-timing work, and the functional ECO is simpler on one routed
@@ -71,10 +70,11 @@ Latency
 -------
 
 Twelve clocks separate the buffer read from the DAC port register, against a
-limit of 13. The stage table is in the interface note. The first I sample of a
-frame leaves in lane r + ``delay_i`` of the clock after edge 12, where r is the
-skew FIR's reference tap, floor((``SKEW_TAPS`` - 1) / 2). Keeping r at 3 or below
-keeps it in that clock at zero delay.
+limit of 13. The stage table is in the interface note, under Latency and
+dac_frame. The first I sample of a frame leaves in lane r + ``delay_i`` of the
+clock after edge 12, where r is the skew FIR's reference tap,
+floor((``SKEW_TAPS`` - 1) / 2). Keeping r at 3 or below keeps it in that clock
+at zero delay.
 
 The 16x12 products of the skew FIR and of the gain-phase matrix do not fit one
 888.8 ps cycle at SS. Both are written as partial products, carry-save trees
@@ -127,8 +127,8 @@ these choices:
 * The SRAM clock pins are taken off the net before the tree is built and hung
   on the register tree after it. The tree builder would otherwise put the
   macros on a tree of their own, far earlier than the flops. The SRAMs end up
-  about 60 to 90 ps ahead of the flops at SS, which leaves hold into and out of
-  the macros positive at FF.
+  about 60 to 90 ps ahead of the flops at SS (run s002), which leaves hold into
+  and out of the macros positive at FF.
 * Each table macro's clock gate stands at the macro's clock pin and is sized
   up to ICGx5, since ICGx1 gave about 300 ps of slew into the 25 fF pin. The
   buffer macro gets a clock buffer of its own.
@@ -138,7 +138,7 @@ these choices:
 Repair follows the tree with the SDC read again, setup at SS and hold at FF
 with both corners loaded. Most hold buffers land on the ``mbus_in`` stage 1
 inputs, where the 500 ps input budget with the 5% derate leaves each bit about
-20 ps short at FF.
+20 ps short at FF (run r002).
 
 Port budgets
 ------------
@@ -175,7 +175,7 @@ input and output is registered at the port.
      - 40% of the period
      - 40% of the period
 
-The requirements give no budget for the test ports. We set 40% of the chain's
+The specification gives no budget for the test ports. We set 40% of the chain's
 clock period in both modes, a BUFx4 driver on every input and 10 fF on every
 output, as for the other ports.
 
@@ -224,16 +224,17 @@ swap. It is fixed at RTL freeze.
 Power grid and layers
 ---------------------
 
-Signals route on M2 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and
-M8 and M9 above for the block's supply pins. Static IR drop is held to 2% per
-rail at SS, with 1.2 mW on each table macro and 0.6 mW on the buffer. SLVT cells
-stay at or below 28% of the placed cells, fill, decap and taps aside.
+Signals route on M2 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, M7
+straps that join M6 to M8, and M8 and M9 above for the block's supply pins.
+Static IR drop is held to 2% per rail at SS, with 1.2 mW on each table macro and
+0.6 mW on the buffer. SLVT cells stay at or below 28% of the placed cells, fill,
+decap and taps aside.
 
 Size
 ----
 
-The requirements estimate about 50,000 cells and leave ``SKEW_TAPS`` between 4
-and 8 to be set after a trial synthesis. Synthesis at SS with flops that have
+The specification estimates about 50,000 cells and leaves ``SKEW_TAPS`` between
+4 and 8 to be set after a trial synthesis. Synthesis at SS with flops that have
 scan twins, and with the kit's one-size full adder barred for speed, gave
 (``runs/synth_cells.csv``):
 
@@ -262,10 +263,10 @@ block stays about 12% below 50,000 with every tap in, so we correct the planned
 size to about 44,000 cells plus the nine macros. The design is not padded to
 reach the estimate.
 
-The pipelines were then rebalanced for placed timing (``runs/002_placement_timing.rst``),
-which added 472 flops. At commit 77ca497 synthesis gives 44,218 cells and
-6,828 um2 after the scan swap. With 3,592 um2 of macros, 50% utilization asks
-for a core of 20,839 um2.
+The pipelines were then rebalanced for placed timing (runs p005 to p010, in the
+run record Placement timing), which added 472 flops. At commit 77ca497
+synthesis gives 44,218 cells and 6,828 um2 after the scan swap. With 3,592 um2
+of macros, 50% utilization asks for a core of 20,839 um2.
 
 RTL freeze
 ----------

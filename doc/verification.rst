@@ -1,11 +1,11 @@
 Anatase-MOD verification
 ========================
 
-The RTL is checked against the interface note by a self-checking testbench and
-a bit-exact reference model, and the layout's netlists by equivalence and by a
-few checks of our own. The sign-off command (``signoff``) runs the testbench,
-its coverage and mutants, gate-level simulation and every layout and timing
-check. This note lists what we run and what each run covers.
+The RTL is checked against the interface note (Anatase-MOD interface) by a
+self-checking testbench and a bit-exact reference model, and the layout's
+netlists by equivalence and by a few checks of our own. The sign-off command
+(``signoff``) runs the testbench, its coverage and mutants, gate-level
+simulation and every layout and timing check.
 
 Testbench
 ---------
@@ -23,8 +23,8 @@ A watchdog ends a hung run.
      - Covers
    * - ``workload``
      - sustained full-rate traffic with frames that wraps the buffer more than
-       four times; prints ``throughput_mbps`` and ``latency_cycles``; gives the
-       activity for power
+       four times. The run prints ``throughput_mbps`` and ``latency_cycles``
+       and gives the activity for power.
    * - ``config``
      - every register through its effect, all eight tables loaded by
        configuration words, dropped addresses and opcodes, cut table entries
@@ -53,16 +53,16 @@ A watchdog ends a hung run.
      - the reference model's stream case, sample by sample
 
 The runs take about one second together in the simulator, plus the build.
-Line and branch coverage is 100% (394 lines, 125 branches at commit c9a9701), and
-CI holds it at 90% or more.
+Line and branch coverage is 100% (394 lines, 125 branches at commit c9a9701,
+and the same in sign-off run s002), and CI holds it at 90% or more.
 
 Mutants
 -------
 
-The sign-off mutant run is part of CI. At commit c9a9701 it caught 29 of 30
-mutants drawn over all modules and 19 of 20 in control logic. Two survive, and
-each removes a synchronous reset from a register that reloads from cleared
-logic:
+The sign-off mutant run is part of CI. At commit c9a9701, and again in run
+s002, it caught 29 of 30 mutants drawn over all modules and 19 of 20 in control
+logic. Two survive, and each removes a synchronous reset from a register that
+reloads from cleared logic:
 
 * 17, the bank mux select, which follows the read select one clock later.
 * 106, the I history of the integer delay, which shifts in cleared samples.
@@ -94,8 +94,8 @@ Own checks
    * - ``make check-floorplan``
      - utilization, aspect, keep-outs, pin sides, bus pins at one x, macro
        orientation, ten chains, routing layers
-     - a DEF with one table macro flipped; a DEF with ``mbus_out[5]`` moved off
-       its edge
+     - a DEF with one table macro flipped, and one with ``mbus_out[5]`` moved
+       off its edge
    * - ``make scan-shift``
      - 256 bits through each of the ten chains of the layout's netlist, lengths
        and inversions traced from the netlist
@@ -190,7 +190,7 @@ ECO testbench built with the base RTL:
      - Result
    * - ECO testbench, ECO RTL
      - 12
-     - all pass; ``eco_swap`` checks 274,194 samples in 35,668 clocks,
+     - all pass. ``eco_swap`` checks 274,194 samples in 35,668 clocks,
        ``eco_reset`` 36,682 in 5,691, and ``model`` finds 0 of 5,184 base and 0
        of 2,368 ECO case lines differing
    * - base testbench, base RTL
@@ -204,7 +204,8 @@ ECO testbench built with the base RTL:
 ``signoff run signoff/anatase_mod_eco.toml --only
 lock,design,bench,coverage,mutants`` passes every check it ran. Line and branch
 coverage of the ECO RTL is 100% (420 lines, 140 branches), and 29 of 30
-mutants over all modules and 19 of 20 in control logic were caught. The two
+mutants over all modules and 19 of 20 in control logic were caught, as in the
+ECO sign-off run s004. The two
 survivors are the lost resets of the bank mux select and of the I history of
 the integer delay, the same registers as in the base revision (see Mutants).
 

@@ -38,16 +38,16 @@ Sign-off reads the SDC with ``scan_en`` held.
 Full adders (p002, p003)
 ------------------------
 
-The worst path of p002 ran from a Booth digit of the skew FIR through seven
+The worst path of p002 ran from a Booth digit of the skew FIR through six
 full-adder cells in series::
 
-    u_skew.digits[18]/QN   66.5
-    rebuffer4055/Y (BUFx3, fan-out 23)   137.0
-    _38155_/SN (FAx1)   412.9
-    _38163_/SN (FAx1)   616.7
-    _38164_/SN (FAx1)   810.9
+    u_skew.digits[35]/QN                    61.5
+    rebuffer3460/Y (BUFx2, fan-out 22)     185.2
+    _48217_/SN (FAx1)                      391.1
+    _48218_/SN (FAx1)                      482.9
+    _48219_/SN (FAx1)                      586.9
     ...
-    u_skew.g_lane[2].held[0][5]/D   1198.9   slack -360.1
+    u_skew.g_lane[3].held[2][22]/D        1022.9   slack -184.2
 
 The kit has the full adder in one weak size, and its sum output slews at 160
 to 200 ps into the next adder. Synthesis now bars it, and builds the carry-save
@@ -55,7 +55,7 @@ trees from XOR and majority gates. At 6 taps this costs about 8,000 cells.
 Placed WNS was -128 ps in p003 against -184 ps in p002. The two runs also
 differ in their netlist dates and in the scan enable pairs (p003 was placed
 before the cross pairs were cut), so the figure is not a clean comparison of
-the adder setting alone. The -360 ps path above did not recur.
+the adder setting alone. The -184 ps path above did not recur.
 
 Tap count (p003, p004)
 ----------------------

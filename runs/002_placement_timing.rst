@@ -55,8 +55,8 @@ This adds 472 registers (5,896 against 5,424) and gives 44,218 cells and
 6,828 um2 after the scan swap, against 43,655 cells and 6,650 um2. The outline
 at 50% grows to a core of 204.2 x 102.1 um. With repair_design alone WNS rose
 to -3.4 ps (p006). In p006 the window sums were an unpacked array, and synthesis
-warned (FLOW-064) that the cells give x on ``u_shape_i.total[3]`` while the
-reset synchronizer is still unknown. The packed form used from p009 on gives no
+warned that the cells give x on ``u_shape_i.total[3]`` while the reset
+synchronizer is still unknown. The packed form used from p009 on gives no
 warning.
 
 Repair

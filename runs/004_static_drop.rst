@@ -47,13 +47,13 @@ Fix:
      - 2.09% (13.2 mV)
      - rail above the buffer macro
      - +32.9 ps
-   * - ir2, after the fix (eadee8d)
+   * - r003, after the fix (eadee8d)
      - 1.84% (11.6 mV)
      - 1.81% (11.4 mV)
      - table macro u_shape_i.u_w0b1
      - +19.7 ps
 
-Figures are sign-off's (``--only power,ir`` for ir2), at the workload's power
+Figures are sign-off's (``--only power,ir`` for r003), at the workload's power
 of 51.2 mW over the bench's steady window, with 1.2 mW on each table macro
 and 0.6 mW on the buffer as the specification gives. The macro views have no
 power of their own, so the drop is an estimate. The remaining worst point is a

@@ -11,7 +11,7 @@ logic and timing check, out folder ``build/signoff/eco_quick``).
 Patch
 -----
 
-Synthesis of the patched RTL gave 44,113 cells against 44,227 for the base,
+Synthesis of the patched RTL gave 44,104 cells against 44,218 for the base,
 and differed from the base well beyond the ECO, so gate names and structures
 could not be matched one to one. The patch generator therefore simulates the
 patched synthesis and the routed base netlist on the same random words, with
@@ -93,8 +93,8 @@ were left out. The ECO netlist was proved equal to the patched RTL by the
 equivalence check (``make eco-eq``), and the own checks passed on the ECO
 layout: floorplan, clock trees at SS, FF and TT, scan shift through the ten
 chains, SLVT share (2.82%) and the four-state check after a patched copy of
-its testbench. That check first failed on the ECO, as it should: its
-stimulus swapped banks with no frame start behind the swap request, so the
+its testbench. That check first failed on the ECO, as it should, because its
+stimulus swapped banks with no frame start behind the swap request. The
 unloaded bank stayed active and the samples stayed unknown.
 
 Not run yet: the ECO bench, coverage and mutants, power, IR drop, DRC and

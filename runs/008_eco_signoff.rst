@@ -54,12 +54,12 @@ The ECO's worst setup path runs from ``u_ebuf.read_active`` to
 ``u_ingest.words_held[8]`` (+22.9 ps, against +35.1 ps for that endpoint in
 s002). The ECO's commit logic loads the output of ``read_active`` too, which
 slows that path. The new registers themselves have at least +320 ps of setup
-slack at SS, and at least +18 ps of hold at FF.
-The own checks passed on this layout (record 007), and the equivalence check
-proved its routed netlist equal to the patched RTL.
+slack at SS, and at least +18 ps of hold at FF. The own checks passed on this
+layout (see the record First ECO layout), and the equivalence check proved its
+routed netlist equal to the patched RTL.
 
 A review of the ECO after this run found one of its mutants observable,
 although the verification note had called it equivalent, and three faults in
 the documents. No fault of the RTL was found. The testbench gained the case
-that catches the mutant, and the documents were corrected; the figures above
+that catches the mutant, and the documents were corrected. The figures above
 are from before that change.
