@@ -63,7 +63,7 @@ include scripts/checks.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
-	scripts/netlist_figures $(SYNTH_NETLIST) --log $(SYNTH_LOG) --json $(SYNTH_DIR)/figures.json
+	tools/netlist_figures $(SYNTH_NETLIST) --log $(SYNTH_LOG) --json $(SYNTH_DIR)/figures.json
 
 count-cells: synth
 	scripts/count_cells runs/synth_cells.csv $(SKEW_TAPS) $(SYNTH_DIR)/figures.json

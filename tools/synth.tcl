@@ -28,7 +28,8 @@ read_liberty [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib]
 # are barred. Scan flops come only from the layout. The platform's own bars on
 # the weakest sizes stay, as the layout keeps them too.
 # FAx1 is barred because its weak outputs made the carry-save trees of the skew
-# FIR miss mod_clk by 434 ps after placement, against 179 ps without it.
+# FIR miss mod_clk by 184 ps after placement (p002), against 128 ps without it
+# (p003).
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHLx* DLLx*
@@ -68,9 +69,8 @@ set_clock_latency 0 [all_clocks]
 
 # SYNTHESIS
 
-# The estimate aims at 85% of the period. The placed netlist lost up to 260 ps
-# against the estimate on the wide fan-outs of the FIR and the matrix, which
-# the layout buffers.
+# The estimate aims at 85% of the period, because placement loses slack against
+# it on the wide fan-outs of the FIR and the matrix, which the layout buffers.
 set_layout_estimate -figures {aim 0.85}
 synthesize -stages $out_dir/stages
 
