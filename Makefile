@@ -52,7 +52,7 @@ $(STAMPS)/%.sha: $$(STAMP_FILES_$$*) FORCE
 
 FORCE:
 
-# OpenROAD draws the pictures
+# OpenROAD draws the pictures and runs the clock check
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 include tools/tools.mk
@@ -126,7 +126,7 @@ eco-sim-%: eco-src FORCE
 		BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv
 
 # REFERENCE MODEL
-# The tables and the stream case in tests/cases are generated and committed;
+# The tables and the stream cases in tests/cases are generated and committed.
 # model-test checks that the committed files equal a fresh generation.
 MODEL_DIR := $(BUILD)/model
 
@@ -198,7 +198,7 @@ signoff: gds eco-gds
 	echo "signoff: $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)) steps passed"
 
 # TOOLS
-OPEN_TOOLS := signoff openroad verilator
+OPEN_TOOLS := signoff openroad verilator yosys
 
 tools:
 	@for command in $(TOOL_COMMANDS) $(OPEN_TOOLS); do \

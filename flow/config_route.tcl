@@ -29,7 +29,7 @@ set route_threads 8
 set route_iterations 64
 
 # FILL
-# Decaps first, plain fillers for the gaps left. One set a threshold flavour,
+# Decaps first, plain fillers for the gaps left. One set in each threshold flavour,
 # since a gap takes the implant of its neighbours.
 set fill_masters {}
 foreach vt {R L SL} {

@@ -9,7 +9,7 @@ p007,p006 with repair_timing at a 40 ps setup margin,place,56.7,0,279.4,,0,,7180
 p008,p007 at an 80 ps margin,place,100.6,0,290.9,,0,,7191.0,44306,5.4,0.15% more cell area than p007
 p009,p008 with the window sums in a packed array,place,96.3,0,281.2,,0,,7164.8,44218,5.6,floorplan check failed: CKINVDCx16 on scan chain 1
 p010,p009 with CKINVDC cells barred from the layout,place,95.5,0,283.1,,0,,7172.4,44218,5.7,FIR and matrix stage 1 worst; sim eq early and floorplan check pass
-r001,placement of cec2329 (p004 state) routed with the first route stages,route,30.9,0,221.9,6.2,0,0,,,,flow proven on an unrepaired placement; hold at FF
+r001,placement of cec2329 (p004 state) routed with the first route stages,route,30.9,0,221.9,5.7,0,0,,,,flow proven on an unrepaired placement; hold at FF
 r002,placement of 77583fd (p010) routed,route,32.9,0,223.3,5.6,0,0,7321.5,50076,4.7,sign-off timing +41.7 ps setup at SS and +4.6 ps hold at FF; DRC and LVS pass
 s001,3491a95 whole sign-off (r002 flow rebuilt in build/layout),signoff,,,,,0,0,,,,slack passed; FAIL ir: VDD 3.37% and VSS 2.09% static drop; record missing
 r003,eadee8d rails without M1-M2 vias fixed and M5 straps at 2.7 um,route,19.7,0,182.6,5.7,0,0,,,,sign-off power and ir: VDD 1.84% and VSS 1.81%

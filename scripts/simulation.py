@@ -4,7 +4,7 @@ import time
 
 def run_logged(command, log, timeout, fail):
     # Runs the simulator with its output in log. Returns the exit status and
-    # the seconds it took; a time-out or a simulator that does not start fails.
+    # the seconds it took. A time-out or a simulator that does not start fails.
     start = time.monotonic()
     try:
         with open(log, "w") as handle:

@@ -220,7 +220,7 @@ module xcheck_tb;
     load_tables();
     drain();
     if (swap_edge < 0)
-      $fatal(1, "the swap word was not accepted");
+      $fatal(1, "the swap request was not accepted");
     while (edge_count < swap_edge + FLUSH_CLOCKS) @(negedge mod_clk);
     samples_checked = 1'b1;
     traffic(DATA_WORDS);
