@@ -171,6 +171,7 @@ set south_row_y [snap_up [expr {$core_margin + $band_height + $macro_halo}] $tra
 set north_row_y [snap_down [expr {$core_margin + $core_height - $band_height - $macro_halo - $table_height}] $track_step]
 set middle [expr {$north_row_y - $south_row_y - $table_height - 2 * $macro_halo}]
 puts [format "table rows: south at %.3f um, north at %.3f um, %.2f um of logic between them" $south_row_y $north_row_y $middle]
+
 # Table rows
 set pair_spans [list 0 $table_width [expr {$table_width + $channel}] $table_width]
 set pair_x {}
