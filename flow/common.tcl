@@ -221,6 +221,11 @@ proc macro_instance {master path} {
     fail "no $master under $path"
 }
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc instance_area {insts} {
     set area 0.0
     foreach inst $insts {

@@ -70,10 +70,6 @@ foreach gate $table_gates { $gate setPlacementStatus PLACED }
 # the clock port, gets a clock buffer of its own at its pin, so that its 25 fF
 # never loads a net of the tree, and the buffer joins the ungated leaf nearest
 # to it.
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc ungated_leaves {port} {
     set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
     set leaves {}
@@ -111,11 +107,11 @@ dict for {inst net} $macro_clocks {
     place_at_clock_pin $buffer $inst
 
     set port [input_port_of $net]
-    lassign [centre [$buffer getBBox]] x y
+    lassign [centre $buffer] x y
     set best ""
     set nearest Inf
     dict for {leaf driver} [ungated_leaves $port] {
-        lassign [centre [$driver getBBox]] leaf_x leaf_y
+        lassign [centre $driver] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $nearest} {
             set nearest $distance

@@ -45,11 +45,6 @@ proc move_pin {iterm net} {
     touch $net
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 global_route -start_incremental
 
 # REMOVED REGISTERS
@@ -139,7 +134,7 @@ for {set round 0} {$round < 8} {incr round} {
                 if {[dict exists $new_names [$other_inst getName]]} {
                     if {[dict exists $targets [$other_inst getName]]} { lappend points [dict get $targets [$other_inst getName]] }
                 } else {
-                    lappend points [center $other_inst]
+                    lappend points [centre $other_inst]
                 }
             }
             if {![llength $points]} continue
@@ -272,8 +267,8 @@ puts "fill cells removed: $fill_removed"
 # mod_clk tree and the scan enable net of that register. Each is then put into
 # that register's chain, right after it.
 proc distance {a b} {
-    lassign [center $a] ax ay
-    lassign [center $b] bx by
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
@@ -349,22 +344,5 @@ check_legal_placement eco
 estimate_parasitics -global_routing
 report_clock_slacks eco
 
-tee -variable route_text [list detailed_route -output_drc $results_dir/reports/eco_route_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1]
-
-# CHECKS
-set counts [regexp -all -inline -line {[Nn]umber of violations\s*=\s*([0-9]+)} $route_text]
-if {![llength $counts]} { fail "the router printed no violation count" }
-set violations [lindex $counts end]
-puts "router violations: $violations"
-set open_nets [unrouted_nets]
-puts "signal nets without wires: [llength $open_nets]"
-foreach net [lrange $open_nets 0 19] { puts "  unrouted: $net" }
-set antennas [check_antennas -report_file $results_dir/reports/eco_antenna.rpt]
-puts "antenna violations: $antennas"
-if {$violations || [llength $open_nets] || $antennas} {
-    write_db $results_dir/5_2_route_failed.odb
-    fail "$violations router violations, [llength $open_nets] open nets, $antennas antenna violations"
-}
-
+route_in_detail eco
 write_db $results_dir/5_2_route.odb

@@ -45,6 +45,31 @@ proc route_globally {report} {
     if {$overflow} { fail "global route left an overflow of $overflow" }
 }
 
+# DETAILED ROUTE
+# The stage fails on any router marker, open net or antenna violation, and a
+# failed database is kept apart for a look.
+proc route_in_detail {stage} {
+    set reports $::results_dir/reports
+    tee -variable text [list detailed_route -output_drc $reports/${stage}_drc.rpt \
+        -droute_end_iter $::route_iterations -verbose 1]
+    set counts [regexp -all -inline -line {[Nn]umber of violations\s*=\s*([0-9]+)} $text]
+    if {![llength $counts]} { fail "the router printed no violation count" }
+    set violations [lindex $counts end]
+    puts "router violations: $violations"
+
+    set open_nets [unrouted_nets]
+    puts "signal nets without wires: [llength $open_nets]"
+    foreach net [lrange $open_nets 0 19] { puts "  unrouted: $net" }
+
+    set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
+    puts "antenna violations: $antennas"
+
+    if {$violations || [llength $open_nets] || $antennas} {
+        write_db $::results_dir/${stage}_failed.odb
+        fail "$violations router violations, [llength $open_nets] open nets, $antennas antenna violations"
+    }
+}
+
 # TIMING BY CLOCK
 # Worst and total slack of every clock at every corner, from one path an
 # endpoint. The table goes to the log and to reports/STAGE_timing.rpt.

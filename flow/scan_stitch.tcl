@@ -23,11 +23,6 @@ puts "synchronizer first stages: [lmap inst $first_stages { plain_name [$inst ge
 # chain, lowest chain in the lowest band. A chain runs east through the lower
 # half of its band and back west through the upper half, so it starts and ends
 # near its scan pins on the west edge.
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc by_height {insts} {
     lsort -integer -index 2 [lmap inst $insts { list $inst {*}[centre $inst] }]
 }
