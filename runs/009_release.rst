@@ -1,12 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c661fe0. It was checked from a fresh clone of that
+Release 1.0 is commit 56ed8c7. It was checked from a fresh clone of that
 commit, with an empty build folder and an empty HOME, by one run of ``make
-signoff SIGNOFF_FLAGS=--release`` (run s005). The run synthesized the frozen
+signoff SIGNOFF_FLAGS=--release`` (run s006). The run synthesized the frozen
 RTL, built the base layout to GDS, applied the ECO to the base's routed
 database, ran the sign-off command with its release bars on each revision and
-then our own checks on each. It took 40 minutes 11 seconds on four threads
+then our own checks on each. It took 39 minutes 54 seconds on four threads
 (eight in detailed routing). Its last lines::
 
     SIGNOFF PASS anatase_mod-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -25,8 +25,8 @@ SLVT share).
    :header-rows: 1
 
    * - Figure
-     - Base (s005)
-     - ECO (s005)
+     - Base (s006)
+     - ECO (s006)
    * - Setup slack, func, SS
      - +28.6 ps
      - +22.9 ps
@@ -56,12 +56,18 @@ SLVT share).
      - 68, 0, 0
 
 These are the figures of s002 and s004, which the README gives. ``make
-handoff HANDOFF_RUN=s005`` in the same clone then wrote both hand-off folders
+handoff HANDOFF_RUN=s006`` in the same clone then wrote both hand-off folders
 with their manifests, which name the commit and a clean working tree.
 
 CI (``.ci/run``) passed at the same commit from another fresh clone with an
-empty HOME in 7 minutes 32 seconds, its nine steps including the ECO bench
+empty HOME in 7 minutes 12 seconds, its nine steps including the ECO bench
 with coverage and mutants and the equivalence of the synthesized ECO netlist.
+
+An earlier run of the same command, s005 at commit c661fe0, passed in the
+same way (40 minutes 11 seconds, the same figures). The commits between the
+two only gave the base routing stage and the ECO stage one shared
+detailed-route check and the stages one shared instance centre, so the
+release was checked again on the final flow.
 
 Not run: the ECO bench in four states and at gate level outside the sign-off
 command's own gate-level check, and any fault of our own under ``[[fault]]``.

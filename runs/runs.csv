@@ -18,3 +18,4 @@ s003,e9ca47f make signoff from a clean clone with an empty HOME,signoff,28.6,0,,
 e001,fca817b make eco-layout (ECO stage on the routed base of s002),eco,22.9,0,280.2,5.8,0,0,7395.4,50372,2.8,68 cells added 14 removed 0 moved; partial sign-off: frozen clock_tree listed 16 registers; bench not run
 s004,caba549 make eco-sign-off-run --record (ECO layout of e001),signoff,22.9,0,280.1,5.8,0,0,7395.4,50372,2.8,SIGNOFF PASS anatase_mod-eco; 68 added 0 resized 0 moved; IR 1.84%
 s005,c661fe0 make signoff --release from a clean clone with an empty HOME (both revisions),signoff,22.9,0,280.1,5.8,0,0,7395.4,50372,2.8,release 1.0: SIGNOFF PASS base and ECO with release bars; record 19 of 19 and 20 of 20; 13 own steps passed; 40 min; setup base +28.6 ps
+s006,56ed8c7 make signoff --release from a clean clone with an empty HOME (both revisions),signoff,22.9,0,280.1,5.8,0,0,7395.4,50372,2.8,release 1.0: SIGNOFF PASS base and ECO with release bars; record 19 of 19 and 20 of 20; 13 own steps passed; 40 min; setup base +28.6 ps
