@@ -117,13 +117,14 @@ $(ECO_DESIGN) $(ECO_SIM_LIST) &: $(STAMPS)/eco_src.sha
 eco-src: $(ECO_DESIGN) $(ECO_SIM_LIST)
 
 # Every test of the ECO's testbench in the two-state simulator
+ECO_SIM_MAKE = $(MAKE) --no-print-directory SIM_DIR=$(ECO_DIR)/sim SIM_LIST=$(ECO_SIM_LIST) \
+	BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv
+
 eco-sim: eco-src
-	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim SIM_LIST=$(ECO_SIM_LIST) \
-		BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv
+	$(ECO_SIM_MAKE) sim
 
 eco-sim-%: eco-src FORCE
-	$(MAKE) --no-print-directory sim-$* SIM_DIR=$(ECO_DIR)/sim SIM_LIST=$(ECO_SIM_LIST) \
-		BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv
+	$(ECO_SIM_MAKE) sim-$*
 
 # REFERENCE MODEL
 # The tables and the stream cases in tests/cases are generated and committed.

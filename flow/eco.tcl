@@ -45,6 +45,13 @@ proc move_pin {iterm net} {
     touch $net
 }
 
+proc move_port {bterm net} {
+    touch [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    touch $net
+}
+
 global_route -start_incremental
 
 # REMOVED REGISTERS
@@ -76,11 +83,7 @@ foreach name $removed {
 foreach bridge $bridges {
     lassign $bridge scan_net output_net followers ports
     foreach iterm $followers { move_pin $iterm $scan_net }
-    foreach port $ports {
-        $port disconnect
-        $port connect $scan_net
-        touch $scan_net
-    }
+    foreach port $ports { move_port $port $scan_net }
 }
 
 # NEW CELLS AND CONNECTIONS
@@ -164,22 +167,19 @@ foreach row [$block getRows] {
 set row_height_dbu [dbu $row_height]
 set first_row [tcl::mathfunc::min {*}[dict keys $rows]]
 
-# Cells of each row, sorted by x once a row is first searched
-set row_members [dict create]
+# Cells of each row, sorted by x
+set row_cells [dict create]
+foreach y [dict keys $rows] { dict set row_cells $y {} }
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
     set box [$inst getBBox]
     set fill [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
     for {set y [expr {$first_row + max(0, ([$box yMin] - $first_row) / $row_height_dbu) * $row_height_dbu}]} \
             {$y < [$box yMax]} {incr y $row_height_dbu} {
-        dict lappend row_members $y [list [$box xMin] [$box xMax] $fill $inst]
+        dict lappend row_cells $y [list [$box xMin] [$box xMax] $fill $inst]
     }
 }
-
-proc row_cells {y} {
-    if {![dict exists $::row_members $y]} { return {} }
-    return [lsort -integer -index 0 [dict get $::row_members $y]]
-}
+dict for {y cells} $row_cells { dict set row_cells $y [lsort -integer -index 0 $cells] }
 
 proc region_at {x1 y1 x2 y2} {
     foreach region $::exclusive {
@@ -193,7 +193,6 @@ proc region_at {x1 y1 x2 y2} {
 # aim are tried, nearest first, outside the exclusive regions unless the aim
 # lies in that region.
 set site_dbu [dbu $site_width]
-set row_cache [dict create]
 set fill_removed 0
 proc place_on_fill {inst aim_x aim_y} {
     set width [[$inst getMaster] getWidth]
@@ -201,8 +200,7 @@ proc place_on_fill {inst aim_x aim_y} {
     set best {}
     foreach y [dict keys $::rows] {
         if {abs($y - $aim_y) > [dbu 15]} continue
-        if {![dict exists $::row_cache $y]} { dict set ::row_cache $y [row_cells $y] }
-        set cells [dict get $::row_cache $y]
+        set cells [dict get $::row_cells $y]
         set y2 [lindex [dict get $::rows $y] 3]
         set span_start ""
         set span_end ""
@@ -233,7 +231,7 @@ proc place_on_fill {inst aim_x aim_y} {
     lassign $best cost x y region
     set y2 [lindex [dict get $::rows $y] 3]
     set kept {}
-    foreach cell [dict get $::row_cache $y] {
+    foreach cell [dict get $::row_cells $y] {
         lassign $cell x1 x2 fill cell_inst
         if {$x1 < $x + $width && $x2 > $x} {
             if {!$fill} { fail "placement of [$inst getName] overlaps [$cell_inst getName]" }
@@ -248,7 +246,7 @@ proc place_on_fill {inst aim_x aim_y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     if {$region ne ""} { [[ord::get_db_block] findGroup $region] addInst $inst }
-    dict set ::row_cache $y [lsort -integer -index 0 $kept]
+    dict set ::row_cells $y [lsort -integer -index 0 $kept]
     return [list [microns $x] [microns $y] $region [expr {[microns $cost]}]]
 }
 
@@ -272,9 +270,14 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+proc scan_outputs {net} {
+    lmap port [$net getBTerms] { if {[string match scan_out* [$port getName]]} { set port } else continue }
+}
+
+# Pins on the chain past a register output: scan inputs, and buffers whose
+# outputs lead only to scan inputs and scan outputs. A buffer that also feeds
+# logic or another port stays with the register's function.
 proc scan_followers {net} {
-    # Pins on the chain past a register output: scan inputs, and buffers
-    # whose outputs lead only to scan inputs or ports
     set followers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -284,8 +287,11 @@ proc scan_followers {net} {
         } elseif {[is_buffer $inst]} {
             set output [lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0]
             set downstream [$output getNet]
-            if {[llength [scan_followers $downstream]] == [llength [$downstream getITerms]] - 1
-                    || [llength [$downstream getBTerms]]} {
+            set loads [expr {[llength [$downstream getITerms]] - 1}]
+            set ports [llength [$downstream getBTerms]]
+            set chain_loads [llength [scan_followers $downstream]]
+            set chain_ports [llength [scan_outputs $downstream]]
+            if {$chain_loads == $loads && $chain_ports == $ports && $loads + $ports > 0} {
                 lappend followers $iterm
             }
         }
@@ -309,15 +315,11 @@ foreach name $eco_new_registers {
 
     set chain_net [[$nearest findITerm QN] getNet]
     set followers [scan_followers $chain_net]
-    set ports [lmap port [$chain_net getBTerms] { if {[string match scan_out* [$port getName]]} { set port } else continue }]
+    set ports [scan_outputs $chain_net]
     if {![llength $followers] && ![llength $ports]} { fail "no chain found past [$nearest getName]" }
     set own_net [[$inst findITerm QN] getNet]
     foreach iterm $followers { move_pin $iterm $own_net }
-    foreach port $ports {
-        $port disconnect
-        $port connect $own_net
-        touch $own_net
-    }
+    foreach port $ports { move_port $port $own_net }
     move_pin [$inst findITerm SI] $chain_net
     puts [format "register %s: clock %s, chain after %s (%.1f um)" $name [[[$inst findITerm CLK] getNet] getName] \
         [$nearest getName] [microns $nearest_gap]]

@@ -377,9 +377,9 @@ def main():
         connections.append((name, pin, patch_net(net)))
 
     # SWEEP
-    # Cells whose outputs reach no live load once the patch is in. A scan
-    # input does not keep a cell alive, because the chain is bridged around a
-    # removed register.
+    # Cells whose outputs reach no live load once the patch is in. Buffers on
+    # the chain past a removed register feed a scan input and stay, since the
+    # ECO stage bridges the chain through them.
     rewired_pins = {(name, pin) for name, pin, _ in rewired}
     used = {net for _, _, net in connections}
     removed = set(removed_registers)
