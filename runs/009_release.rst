@@ -71,3 +71,11 @@ release was checked again on the final flow.
 
 Not run: the ECO bench in four states and at gate level outside the sign-off
 command's own gate-level check, and any fault of our own under ``[[fault]]``.
+
+After the release, commit 8bddfd9 changed the ECO stage's rule for the
+buffers that follow a register on its scan chain (only scan inputs and scan
+outputs may lie past them) and tidied the stage and the ECO make rules. A
+rebuild from scratch in the working folder gave base and ECO DEFs and an ECO
+patch byte-identical to those of s006, and the ECO's floorplan, scan-shift,
+four-state and SLVT checks, its equivalence check, the eco_reset run and the
+model test passed. The sign-off command was not run again on that commit.
