@@ -97,5 +97,7 @@ its testbench. That check first failed on the ECO, as it should, because its
 stimulus swapped banks with no frame start behind the swap request. The
 unloaded bank stayed active and the samples stayed unknown.
 
-Not run yet: the ECO bench, coverage and mutants, power, IR drop, DRC and
-LVS.
+Not run in that partial sign-off (q001): the ECO bench, coverage and
+mutants, power, IR drop, DRC and LVS. A second partial run on the same layout
+(q002) ran frozen (with the 16 registers listed), equiv, rtl, gatesim, power,
+IR drop, DRC and LVS, and all eight passed.

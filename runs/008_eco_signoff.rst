@@ -4,7 +4,8 @@ Whole sign-off of the ECO revision
 ``make eco-sign-off-run SIGNOFF_FLAGS=--record`` at commit caba549 (run s004)
 ran the sign-off command with ``signoff/anatase_mod_eco.toml`` on the ECO
 layout of run e001, unchanged, with the ECO testbench of commit 464c666. It
-wrote the ECO's rows of ``runs/signoff.csv``. Its last line::
+wrote the ECO's rows of ``runs/signoff.csv``. Its check lines are kept in
+``runs/008_signoff.txt``, and its last line is::
 
     SIGNOFF PASS anatase_mod-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

@@ -7,7 +7,8 @@ signoff SIGNOFF_FLAGS=--release`` (run s006). The run synthesized the frozen
 RTL, built the base layout to GDS, applied the ECO to the base's routed
 database, ran the sign-off command with its release bars on each revision and
 then our own checks on each. It took 39 minutes 54 seconds on four threads
-(eight in detailed routing). Its last lines::
+(eight in detailed routing). The check lines of both revisions are kept in
+``runs/009_signoff.txt``, and its last lines are::
 
     SIGNOFF PASS anatase_mod-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS anatase_mod-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

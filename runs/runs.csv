@@ -16,6 +16,8 @@ r003,eadee8d rails without M1-M2 vias fixed and M5 straps at 2.7 um,route,19.7,0
 s002,fbe83e7 make signoff (layout of r003),signoff,28.6,0,,5.8,0,0,7387.1,50318,2.8,SIGNOFF PASS; IR 1.84%; own checks passed after the clock-gate models were added
 s003,e9ca47f make signoff from a clean clone with an empty HOME,signoff,28.6,0,,5.8,0,0,7387.1,50318,2.8,SIGNOFF PASS with the record compared (19 of 19); all six own steps passed; 20 min 30 s
 e001,fca817b make eco-layout (ECO stage on the routed base of s002),eco,22.9,0,280.2,5.8,0,0,7395.4,50372,2.8,68 cells added 14 removed 0 moved; partial sign-off: frozen clock_tree listed 16 registers; bench not run
+q001,fca817b sign-off --only layout logic and timing groups on the e001 layout,signoff,22.9,0,280.1,5.8,0,0,7395.4,50372,2.8,partial; frozen failed on the clock tree (16 registers) until listed under except; goals lacked bench figures
+q002,e001 layout sign-off --only frozen equiv rtl gatesim power ir drc lvs,signoff,,,,,0,0,,,,partial; all eight passed; power 51.2 mW; IR 1.84%
 s004,caba549 make eco-sign-off-run --record (ECO layout of e001),signoff,22.9,0,280.1,5.8,0,0,7395.4,50372,2.8,SIGNOFF PASS anatase_mod-eco; 68 added 0 resized 0 moved; IR 1.84%
 s005,c661fe0 make signoff --release from a clean clone with an empty HOME (both revisions),signoff,22.9,0,280.1,5.8,0,0,7395.4,50372,2.8,release 1.0: SIGNOFF PASS base and ECO with release bars; record 19 of 19 and 20 of 20; 13 own steps passed; 40 min; setup base +28.6 ps
 s006,56ed8c7 make signoff --release from a clean clone with an empty HOME (both revisions),signoff,22.9,0,280.1,5.8,0,0,7395.4,50372,2.8,release 1.0: SIGNOFF PASS base and ECO with release bars; record 19 of 19 and 20 of 20; 13 own steps passed; 40 min; setup base +28.6 ps
