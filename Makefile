@@ -58,6 +58,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 include tools/tools.mk
 include flow/layout.mk
 include flow/eco.mk
+include flow/compact.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
 
@@ -147,8 +148,10 @@ model-test:
 EQ_NETLIST = $(PLACED_NETLIST)
 eq: $(EQ_NETLIST)
 
+EARLY_OUT ?= $(BUILD)/signoff/early
+
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT) -j $(THREADS)
 
 picture: $(LAYOUT_DIR)/place.png
 	@echo "picture: $(LAYOUT_DIR)/place.png"
@@ -156,7 +159,7 @@ picture: $(LAYOUT_DIR)/place.png
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the checks of our own that
 # cover what it does not measure. Every step runs, and any failure fails.
-SIGNOFF_OUT := $(BUILD)/signoff/anatase_mod
+SIGNOFF_OUT ?= $(BUILD)/signoff/anatase_mod
 FINAL_NETLIST = $(LAYOUT_DIR)/6_final.v
 FINAL_DEF = $(LAYOUT_DIR)/6_final.def
 SIGNOFF_STEPS := sign-off-run check-floorplan clock-report scan-shift xcheck slvt-share
@@ -187,7 +190,10 @@ eco-check-floorplan eco-clock-report eco-scan-shift eco-xcheck eco-slvt-share: e
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench -j $(THREADS)
 
-signoff: gds eco-gds
+# The compact derivative runs the base's steps in its own folders.
+COMPACT_SIGNOFF_STEPS := $(addprefix compact-,$(SIGNOFF_STEPS))
+
+signoff: gds eco-gds compact-gds
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 			|| failed="$$failed $$step"; \
@@ -195,8 +201,12 @@ signoff: gds eco-gds
 	for step in $(ECO_SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	for step in $(COMPACT_SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step CHECK_NETLIST=$(COMPACT_LAYOUT_DIR)/6_final.v \
+			CHECK_DEF=$(COMPACT_LAYOUT_DIR)/6_final.def || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)) steps passed"
+	echo "signoff: $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS)) steps passed"
 
 # TOOLS
 OPEN_TOOLS := signoff openroad verilator yosys
@@ -208,7 +218,8 @@ tools:
 
 # CI
 # The steps run in order and the first failure stops the run.
-CI_STEPS := tools model-test bench place eq early check-floorplan eco-bench eco-eq-synth
+CI_STEPS := tools model-test bench place eq early check-floorplan eco-bench eco-eq-synth \
+	compact-place compact-early compact-check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \

@@ -110,3 +110,9 @@ set scan_chains {
 # REPORT
 set report_paths 20
 set slvt_limit 0.28
+
+# DERIVATIVE
+# A derivative layout of the same netlist names a file of the settings it changes.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source [file normalize $::env(LAYOUT_SETTINGS)]
+}

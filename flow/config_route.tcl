@@ -35,3 +35,8 @@ set fill_masters {}
 foreach vt {R L SL} {
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_masters ${size}_ASAP7_75t_$vt }
 }
+
+# DERIVATIVE
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source [file normalize $::env(LAYOUT_SETTINGS)]
+}

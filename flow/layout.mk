@@ -5,10 +5,12 @@ LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SETTINGS ?=
 PLACED_DEF ?= $(LAYOUT_DIR)/3_3_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_place.v
-LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR)
-LAYOUT_COMMON = flow/config.tcl flow/common.tcl
+LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR) \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+LAYOUT_COMMON = flow/config.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 # One stage with its log, which ends with the stage's run time
 define layout_stage

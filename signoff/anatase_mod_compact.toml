@@ -1,0 +1,40 @@
+include = "signoff/anatase_mod_compact.limits.toml"
+name = "anatase_mod_compact"
+design = "design.json"
+
+[files]
+synth = "build/synth/anatase_mod.v"
+def = "build/compact/layout/6_final.def"
+gds = "build/compact/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; the RTL holds the scan ports with the outputs tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mod_rst_n"]
+reason = "asynchronous reset pin, taken into mod_clk through a two-flop synchronizer"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
