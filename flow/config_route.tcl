@@ -15,7 +15,11 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 60              ;# ps at SS, macro clock pins ahead of the flops' mean
 
 # CLOCK CHECK
-set clock_slew_limit 60              ;# ps at TT on register clock pins
+# Slew limits on every clock-tree pin, by corner. TT keeps the 60 ps target.
+# The insertion delay of the tree at SS is 1.35 to 1.38 times that at TT on
+# both clocks, and the SS limit is 60 ps times 1.35, rounded down to 80 ps. FF
+# is faster than TT and takes the TT target.
+set clock_slew_limits {SS 80 TT 60 FF 60}  ;# ps
 set port_skew_share 0.05             ;# of the period, or the floor if that is larger
 set port_skew_floor 30               ;# ps
 

@@ -134,19 +134,23 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
 	tail -n 3 $(LAYOUT_LOGS)/6_gds.log
 
 # CLOCK CHECK
-# Insertion delay, skew, port registers and clock slew on the final layout,
-# one session a corner. CLOCK_SLEW_LIMIT, CLOCK_PORT_SHARE and
-# CLOCK_PORT_FLOOR override the limits of flow/config_route.tcl.
+# Insertion delay, skew, port registers and the slew at every clock-tree pin
+# on the final layout, one session a corner and mode. CLOCK_SLEW_LIMIT
+# overrides the slew limit at every corner, and CLOCK_PORT_SHARE and
+# CLOCK_PORT_FLOOR the port register limits of flow/config_route.tcl.
 CLOCK_CORNERS := SS FF TT
+CLOCK_MODES := func shift
 
+# The log name needs the braces, or the shell reads $corner_ as a variable of its own.
 clock-report: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.spef
-	@status=0; for corner in $(CLOCK_CORNERS); do \
-		log=$(LAYOUT_LOGS)/clock_$$corner.log; \
-		CLOCK_CORNER=$$corner CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_PORT_SHARE=$(CLOCK_PORT_SHARE) \
-			CLOCK_PORT_FLOOR=$(CLOCK_PORT_FLOOR) $(LAYOUT_ENV) $(OPENROAD) scripts/clock_report.tcl >$$log 2>&1 || status=1; \
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		log=$(LAYOUT_LOGS)/clock_$${corner}_$$mode.log; \
+		CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+			CLOCK_PORT_SHARE=$(CLOCK_PORT_SHARE) CLOCK_PORT_FLOOR=$(CLOCK_PORT_FLOOR) \
+			$(LAYOUT_ENV) $(OPENROAD) scripts/clock_report.tcl >$$log 2>&1 || status=1; \
 		sed -n '/^clock /,$$p' $$log | grep -v '^\['; \
 		grep -q '^CLOCK CHECK PASSED' $$log || { status=1; grep -E '^(FAIL|Error)' $$log; }; \
-	done; exit $$status
+	done; done; exit $$status
 
 .PHONY: cts global-route detail-route final gds clock-report layout
 cts: $(LAYOUT_DIR)/4_cts.odb
