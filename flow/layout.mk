@@ -182,10 +182,16 @@ $(LAYOUT_DIR)/congestion.png: $(GCELL_FILES) scripts/congestion_map.py scripts/i
 		--source $(LAYOUT_DIR)/5_1_grt.odb --out $@ >$(LAYOUT_DIR)/reports/congestion.rpt \
 		|| { cat $(LAYOUT_DIR)/reports/congestion.rpt; exit 1; }
 
-.PHONY: final-picture congestion-map
+# Tracks used by region: window channels, table rows, the logic between the
+# rows, the bus bands and the zones to the west and east
+$(LAYOUT_DIR)/reports/region_usage.rpt: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_COMMON) scripts/region_usage.tcl
+	$(call layout_stage,scripts/region_usage.tcl,5_1_regions)
+
+.PHONY: final-picture congestion-map region-usage
 final-picture: $(LAYOUT_DIR)/final.png
 congestion-map: $(LAYOUT_DIR)/congestion.png
 	@cat $(LAYOUT_DIR)/reports/congestion.rpt
+region-usage: $(LAYOUT_DIR)/reports/region_usage.rpt
 
 # HAND-OFF VIEWS
 # Liberty at each corner and the abstract LEF, from an SDC without the port
