@@ -211,6 +211,27 @@ $(VIEWS_DIR)/anatase_mod_%.lib: $(FINAL_VIEWS) $(VIEW_SDC) flow/views.tcl
 
 $(VIEWS_DIR)/anatase_mod.lef: $(VIEWS_DIR)/anatase_mod_SS.lib
 
+# STAND-ALONE SDC
+# Both SDCs source the sign-off command's helper, which picks the port
+# budgets' reference pins from the routed tree, and the pick differs between
+# corners. The open timer reads each mode on the final DEF at each sign-off
+# corner and writes it out with those pins, so that it reads without the
+# helper. The router's own timer picked other pins, which moved the port
+# slacks in the open timer by up to 0.5 ps.
+SDC_MODES := func shift
+SDC_CORNERS := SS FF
+SDC_VIEWS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(mode)_$(corner)))
+STANDALONE_SDCS = $(foreach view,$(SDC_VIEWS),$(VIEWS_DIR)/anatase_mod_$(view).sdc)
+sdc_mode = $(word 1,$(subst _, ,$(1)))
+sdc_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_DIR)/anatase_mod_%.sdc: $(FINAL_VIEWS) $(LAYOUT_DIR)/6_final.def constraints/func.sdc constraints/shift.sdc \
+		flow/handoff_sdc.tcl
+	mkdir -p $(LAYOUT_LOGS)
+	HANDOFF_MODE=$(call sdc_mode,$*) HANDOFF_CORNER=$(call sdc_corner,$*) HANDOFF_SDC=constraints/$(call sdc_mode,$*).sdc \
+		HANDOFF_SDC_DIR=$(VIEWS_DIR) $(LAYOUT_ENV) $(OPENROAD) flow/handoff_sdc.tcl >$(LAYOUT_LOGS)/7_sdc_$*.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_LOGS)/7_sdc_$*.log; exit 1; }
+
 # HAND-OFF FOLDER
 # One folder for each revision. The kit has one set of extraction rules, so
 # the slow and the fast SPEF are copies of one extraction.
@@ -220,7 +241,7 @@ HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_REVISION)
 LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/anatase_mod_$(corner).lib)
 
 .PHONY: views revision-handoff handoff
-views: $(LIBERTY_VIEWS) $(VIEWS_DIR)/anatase_mod.lef
+views: $(LIBERTY_VIEWS) $(VIEWS_DIR)/anatase_mod.lef $(STANDALONE_SDCS)
 
 revision-handoff: views $(LAYOUT_DIR)/6_final.gds
 	$(if $(strip $(HANDOFF_REVISION)),,$(error HANDOFF_REVISION names no revision))
@@ -230,9 +251,10 @@ revision-handoff: views $(LAYOUT_DIR)/6_final.gds
 	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod_slow.spef
 	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod_fast.spef
 	cp $(VIEWS_DIR)/anatase_mod.lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(foreach mode,$(SDC_MODES),constraints/$(mode).sdc) $(STANDALONE_SDCS) $(HANDOFF_DIR)/
 	scripts/handoff_manifest --revision $(HANDOFF_REVISION) --run "$(HANDOFF_RUN)" --layout $(LAYOUT_DIR) \
-		--one-extraction anatase_mod_slow.spef anatase_mod_fast.spef $(HANDOFF_DIR)
+		--one-extraction anatase_mod_slow.spef anatase_mod_fast.spef \
+		$(foreach view,$(SDC_VIEWS),--sdc $(view) $(call sdc_mode,$(view)).sdc anatase_mod_$(view).sdc) $(HANDOFF_DIR)
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
 handoff: revision-handoff
