@@ -13,7 +13,9 @@ The block is delivered in two revisions. The base revision commits a bank
 swap a few clocks after its swap request. The ECO revision holds a swap
 until the next transfer frame starts, so that both rails change on one
 symbol. Each revision is a hard macro of its own, and the top level
-instantiates one of them.
+instantiates one of them. A compact derivative of the base revision, laid
+out again at 65% utilization in a die of 17,210.5 um2, can take the base's
+place where the outline must be smaller.
 
 Clocks
 ------
@@ -198,6 +200,52 @@ swaps the banks.
      - passed
      - passed
 
+Compact derivative
+------------------
+
+The compact derivative is the base revision in a smaller outline: the same
+netlist, constraints, ports, budgets and function, laid out again at 65%
+utilization (run c002). It has its own routed database, GDS, LEF and
+Liberty views, and the top level instantiates it in place of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base and ECO
+     - Compact
+   * - Die
+     - 208.494 x 106.380 um, 22,179.6 um2
+     - 183.168 x 93.960 um, 17,210.5 um2
+   * - ``mbus_in``, ``bus_clk`` (south, M5)
+     - x = 26.652 to 114.300 um
+     - the same x positions
+   * - ``mbus_out`` (north, M5)
+     - same x as ``mbus_in``, y = 106.130 um
+     - same x as ``mbus_in``, y = 93.710 um
+   * - ``s_axis_*``, ``mod_clk``, ``mod_rst_n``, ``scan_en`` (west, M4)
+     - y = 35.772 to 69.852 um
+     - y = 29.532 to 63.612 um
+   * - ``scan_in``, ``scan_out`` (west, M4)
+     - y = 4.572 to 102.012 um
+     - y = 4.572 to 89.532 um
+   * - ``dac_*`` (east, M4)
+     - x = 208.244 um, 1.056 um pitch
+     - x = 182.918 um, 0.912 um pitch
+   * - M8 supply straps
+     - 21.6 um pitch
+     - five pairs at a 20.7 um pitch
+   * - Setup at SS, hold at FF
+     - +28.6 ps, +5.8 ps (base)
+     - +40.6 ps, +7.4 ps
+
+The memory bus keeps its x positions, so a top level that runs the bus
+straight through the block needs no change there beyond the shorter
+crossing. Every other pin moves with the outline, and the abstract LEF of
+the compact derivative gives the exact positions. The port budgets and the
+clocks are those of the base, and the Liberty views of the compact
+derivative must be used to time it.
+
 Test
 ----
 
@@ -259,12 +307,15 @@ rails, M5 and M6 straps, and M7 straps that join M6 to M8.
    * - Figure
      - Base (run s002)
      - ECO (run s004)
+     - Compact (run c002)
    * - Power at SS on the bench workload
      - 51.2 mW, 26.5 mW of it in the macros (estimate)
      - 51.2 mW, 26.5 mW of it in the macros (estimate)
+     - 51.7 mW, 26.5 mW of it in the macros (estimate)
    * - Static IR drop at SS, VDD and VSS
      - 1.84% and 1.81% (estimate)
      - 1.84% and 1.81% (estimate)
+     - 1.89% and 1.69% (estimate)
 
 The power in the macros is an estimate. Their typical-only views give
 16.3 mW on the workload in run s002, and the sign-off adds the power that the
@@ -277,8 +328,12 @@ between the block and the top level, because their drops add. The block's
 share is its own drop from its supply pins to its cells, 1.84% on VDD and
 1.81% on VSS in run s002. That leaves the top-level grid 0.16% on VDD and
 0.19% on VSS from the bumps to the block's pins, about 1.0 mV and 1.2 mV at
-0.63 V. The block's grid was designed to the whole 2%. A larger share for the
-top level would need a denser grid in the block.
+0.63 V. The compact derivative takes 1.89% on VDD and 1.69% on VSS, which
+leaves the top level 0.11% (0.7 mV) and 0.31% (2.0 mV). The block's grid was
+designed to the whole 2%. A larger share for the top level would need a
+denser grid in the block. The compact derivative's M8 pairs sit at a 20.7 um
+pitch from 3.16 um above the die's south edge, where the base's sit at
+21.6 um from 6.16 um.
 
 Layers and cells
 ----------------
@@ -309,8 +364,9 @@ tables turn into a steady carrier near -820 DAC LSB on both rails, not silence.
 Handed-over views
 -----------------
 
-``make handoff`` writes the views of each revision from its routed layout
-into a folder of its own, ``build/handoff/base`` and ``build/handoff/eco``.
+``make handoff`` writes the views of each layout from its routed database
+into a folder of its own, ``build/handoff/base``, ``build/handoff/eco`` and
+``build/handoff/compact``.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +394,12 @@ into a folder of its own, ``build/handoff/base`` and ``build/handoff/eco``.
      - extracted parasitics
    * - SDC
      - ``func.sdc``, ``shift.sdc``
-     - constraints of the function and shift modes
+     - constraints of the function and shift modes, as written
+   * - Stand-alone SDC
+     - ``anatase_mod_func_SS.sdc``, ``anatase_mod_func_FF.sdc``,
+       ``anatase_mod_shift_SS.sdc``, ``anatase_mod_shift_FF.sdc``
+     - the same constraints as the timer read them on the routed layout at
+       one corner, with every port delay's reference pin written out
    * - Manifest
      - ``MANIFEST.txt``
      - revision, commit, run and the sha256 of every file
@@ -355,4 +416,11 @@ force.
 
 Both SDCs set the port budgets against the mean clock arrival at the port
 registers, which procedures of the sign-off command compute from the routed
-layout. They can be read only where that command is installed.
+layout, so they can be read only where that command is installed. The
+stand-alone SDCs need no such procedure. For each mode and corner the timer
+read the SDC on the routed DEF and SPEF with that corner's libraries alone
+and wrote it out, each delay against the register clock pin nearest the mean
+arrival. That pin differs between corners, so the SDC of the corner being
+timed must be used. In fresh timer sessions on the base layout the
+stand-alone SDCs of function mode at SS and FF and of shift mode at SS gave
+the same slack at every endpoint as their sources.

@@ -322,3 +322,160 @@ select's fence kept whitespace for the ECO, but the new logic sits in the
 ingest, buffer and configuration area that feeds it, so the fence took none of
 it. Macros, pins, the clock buffers and gates and the grid stay as they were,
 and the ECO may add or resize at most 200 cells and move at most 500.
+
+Compact derivative
+------------------
+
+The compact derivative is the base revision's frozen netlist (commit 7b45ba0,
+``SKEW_TAPS`` = 8) with the same constraints, laid out again in an outline
+sized at 65% utilization. Its die area must stay at or below 17,250 um2, and
+every other target of the base holds. The layout scripts are the base's.
+``flow/compact.tcl`` holds the settings that differ, and make runs the stages
+in ``build/compact``.
+
+Outline
+~~~~~~~
+
+The netlist after the scan swap has 6,827.8 um2 of cells and 3,591.5 um2 of
+macros. At 65% the core needs 16,030 um2. At 2:1 in whole row pairs that is
+166 pairs (89.640 um) by 3,312 sites (178.848 um). The die adds the base's
+2.16 um margin on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base
+     - Compact
+   * - Core
+     - 204.174 x 102.060 um
+     - 178.848 x 89.640 um
+   * - Die
+     - 208.494 x 106.380 um, 22,179.6 um2
+     - 183.168 x 93.960 um, 17,210.5 um2
+   * - Utilization at the floorplan
+     - 50.00%
+     - 64.99%
+   * - West zone (buffer macro, ingest)
+     - 23.38 um wide
+     - 23.38 um wide
+   * - Table rows, window channels
+     - 87.73 um wide, channels 9.342 um
+     - the same
+   * - Bus bands
+     - 4.86 um high
+     - 4.86 um high
+   * - Logic between the table rows
+     - 44.78 um high
+     - 32.35 um high
+   * - East zone (skew FIR, gain-phase matrix)
+     - 90.91 um wide
+     - 65.58 um wide
+   * - Bank-select fence
+     - 9.50 x 9.72 um
+     - 9.50 x 9.72 um
+
+The die is 39.5 um2 under its limit. The margin therefore stays at 2.16 um,
+and the core cannot be sized for less than about 64.8%.
+
+What the smaller outline changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every size that follows from the macros, their pins or the bus width is kept,
+and only the logic zones shrink.
+
+* Table rows and channels. A channel holds hold buffers for the 2 x 73
+  macro inputs and the bank mux and register of the 64 read bits (84.9 um2
+  at 55% over the 21.6 um macro height, plus the halos), so it stays
+  9.342 um. Its tracks are counted below.
+* Memory bus. The 529 bus pins (528 bits and ``bus_clk``) sit on the M5
+  tracks over the table span that are clear of the straps. The span keeps its
+  87.73 um, so 1,564 of its 1,828 tracks are clear, and the pins keep a pitch
+  of about 0.166 um (three clear tracks) on the shorter north and south
+  edges. Each bit crosses both table rows on M5 or M7 over the macros, which
+  block only M1 to M4.
+* Hold buffers on ``mbus_in``. The base needed 996 (run s006), one to three a
+  bit. They stand in or next to the south band, whose 426 um2 hold the 528
+  stage 1 registers (192.5 um2). A thousand more buffers (73 um2) leave the
+  band at 62%, so its height is kept.
+* DSP region. The east zone shrinks to 65.58 um and would hold the skew FIR
+  and the gain-phase matrix (5,240 um2 of cells) at 89%. We keep no fence
+  there and let placement spread the DSP logic into the space between the
+  table rows, whose 2,838 um2 the window sums fill only in part. In the first
+  placement (run c001) 1,695 um2 of DSP cells sat between the rows, which
+  were then 59% full, and the east zone 61%.
+* Bank-select fence. Its size comes from the bank select's cells and the
+  30 um2 kept free for the ECO, at 35%, and does not depend on the outline.
+  It keeps its size and its place at the middle of the table span, so the
+  ECO script can be applied to this layout later.
+* Power grid. The rails and the M5 to M7 straps keep their pitches, which
+  follow the cells and the channels. The current density rises with the
+  utilization, by about 1.3 times, and the base's static drop (1.84%) left
+  little room. The M8 pairs run east to west at a 21.6 um pitch from 4.0 um
+  inside the core. In the 89.64 um core only four pairs fit at that pitch,
+  and the north band lies 17.6 um beyond the last one. We place five pairs at
+  a 20.7 um pitch from 1.0 um, so that both bands lie under a pair, and keep
+  the M9 straps as they are.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+We estimate the demand in each kind of channel from the nets that cross it
+and the tracks it offers, and add the share that the global router holds
+back by its layer adjustments (M2 30%, M3 and M4 20%, M5 15%, M6 and M7 10%)
+and the share under power straps, since the router counts both as used. The
+estimate uses floorplan figures only, but it was written after the first
+global route (run c001) had been read.
+
+* Window channel, 9.342 x 21.6 um. Along its width run 575 vertical tracks
+  clear of straps (M3 259, M5 170, M7 146). The 64 registered read bits, the
+  address, data and control of two macros and the clock, about 211 nets,
+  leave through the mouth: 37% of those tracks there, and about half of
+  that averaged over the channel. Along its height run 1,347 horizontal
+  tracks (M2 560, M4 450, M6 337), into which 276 pin stubs enter. With the
+  held-back share we expect about 38% vertical and 45% horizontal.
+* Over the table rows, above the macros. M5 (1,564 tracks clear of straps)
+  and M7 (1,370) carry the 528 bus bits and the ``bus_clk`` tree, 18% of
+  them. With the held-back share we expect about 46% on M5 and 35% on M7.
+* Logic zones. At the planned 61% cell density and the base's routed wire
+  length per cell area (331,152 um over 7,387 um2, run s006), the wires fill
+  about 22% of the tracks in each direction. With the held-back share we
+  expect about 47% horizontal and 42% vertical.
+
+The global router's figures for run c001 (``make compact-region-usage``,
+percent of the tracks in the region) compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Estimate, H / V
+     - Router c001, H / V
+     - Base router s006, H / V
+   * - Window channels
+     - 45% / 38%
+     - 51 to 56% / 50 to 52%
+     - 50 to 53% / 47 to 54%
+   * - Over the table rows (M5, M7)
+     - 46%, 35%
+     - 47%, 39%
+     - 47%, 41%
+   * - Between the table rows
+     - 47% / 42%
+     - 69% / 52%
+     - 60% / 51%
+   * - East zone
+     - 47% / 42%
+     - 52% / 45%
+     - 47% / 39%
+   * - West zone
+     - 47% / 42%
+     - 63% / 49%
+     - 53% / 41%
+
+The channels and the space over the rows came out as estimated, with about
+ten points more in the channels for the mux and register wiring that the
+crossing count leaves out. Between the rows the router reads 22 points
+more horizontal demand than the average. That region holds the DSP logic that
+spilled west and carries both rails' window sums east to it. No region
+overflowed (run c001: 0 overflow, the worst gcell at 90% of its tracks).
