@@ -10,9 +10,10 @@ fixed. A second reading of the plan, on the ECO's swap rules, gave
 R13 and R14.
 
 The last column names the bench run or CI check that covers each row. Every
-row is covered by a test that passes in CI. R5, R13 and R14, and the ECO part
-of R1 and R6, are covered by runs of the ECO revision's testbench, which CI
-runs on the patched RTL.
+row up to R14 is covered by a test that passes in CI. R5, R13 and R14, and
+the ECO part of R1 and R6, are covered by runs of the ECO revision's
+testbench, which CI runs on the patched RTL. R15, from a review of release
+1.0, needs routed layouts and is covered by ``make handoff`` outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +138,16 @@ runs on the patched RTL.
      - The drop rule of R13. The sender may load tables again once
        ``dac_frame`` has marked the committing frame start's frame.
      - ECO bench +test=eco_swap, +test=model
+   * - R15
+     - Release 1.0: the handed-over SDCs source the sign-off command's helper
+       to place the port delays against the tree's reference pins, so an
+       integrator without that command can't read them.
+     - moderate
+     - Each hand-off folder also holds, for each mode and sign-off corner, the
+       SDC that the timer wrote after reading the constraints on the routed
+       layout, with the delays and reference pins written out. The manifest
+       says which file is which.
+     - ``make handoff``, whose manifest fails if a written SDC sources a file
    * - not adopted
      - Setting SKEW_TAPS to bring the cell count nearest the planned size was
        read as logic added to reach a size.
