@@ -234,4 +234,4 @@ eco-eq-synth:
 	$(MAKE) --no-print-directory eco-eq ECO_EQ_NETLIST=$(ECO_SYNTH_NETLIST)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(ECO_DIR) $(BUILD)/signoff $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(ECO_DIR) $(COMPACT_DIR) $(BUILD)/signoff $(STAMPS)
