@@ -219,7 +219,7 @@ tools:
 # CI
 # The steps run in order and the first failure stops the run.
 CI_STEPS := tools model-test bench place eq early check-floorplan eco-bench eco-eq-synth \
-	compact-place compact-early compact-check-floorplan
+	compact-place compact-eq compact-early compact-check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \
