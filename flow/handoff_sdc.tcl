@@ -5,11 +5,11 @@ source $root/flow/route_common.tcl
 set_thread_count $threads
 
 # ONE CORNER
-# The SDC picks its reference pins against every corner loaded, and the pick
-# differs between corners, so each corner is read alone, as sign-off reads one
-# corner a session. The pins also follow the parasitics, which are read ahead
-# of the SDC as in sign-off. The layout comes from the DEF, because the open
-# timer can't read the router's database.
+# The SDC procedures pick the reference pins against every corner loaded, and
+# the pick differs between corners, so each corner is read alone. The pins
+# also follow the parasitics, which are read ahead of the SDC. The layout
+# comes from the DEF, because the open timer can't read the router's
+# database.
 set corner $::env(HANDOFF_CORNER)
 foreach lib [corner_libraries $corner] { read_liberty $lib }
 read_lef $tech_lef

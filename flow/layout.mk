@@ -212,12 +212,12 @@ $(VIEWS_DIR)/anatase_mod_%.lib: $(FINAL_VIEWS) $(VIEW_SDC) flow/views.tcl
 $(VIEWS_DIR)/anatase_mod.lef: $(VIEWS_DIR)/anatase_mod_SS.lib
 
 # STAND-ALONE SDC
-# Both SDCs source the sign-off command's helper, which picks the port
+# Both SDCs source the sign-off command's SDC procedures, which pick the port
 # budgets' reference pins from the routed tree, and the pick differs between
-# corners. The open timer reads each mode on the final DEF at each sign-off
-# corner and writes it out with those pins, so that it reads without the
-# helper. The router's own timer picked other pins, which moved the port
-# slacks in the open timer by up to 0.5 ps.
+# corners. The open timer reads each mode on the final DEF and SPEF at each
+# sign-off corner and writes it out with those pins, so that it reads without
+# the procedures. The router's own timer picked other pins, which moved the
+# port slacks in the open timer by up to 0.5 ps.
 SDC_MODES := func shift
 SDC_CORNERS := SS FF
 SDC_VIEWS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(mode)_$(corner)))
@@ -225,8 +225,10 @@ STANDALONE_SDCS = $(foreach view,$(SDC_VIEWS),$(VIEWS_DIR)/anatase_mod_$(view).s
 sdc_mode = $(word 1,$(subst _, ,$(1)))
 sdc_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS_DIR)/anatase_mod_%.sdc: $(FINAL_VIEWS) $(LAYOUT_DIR)/6_final.def constraints/func.sdc constraints/shift.sdc \
-		flow/handoff_sdc.tcl
+SDC_PROCEDURES := /opt/signoff/sdc.tcl
+
+$(VIEWS_DIR)/anatase_mod_%.sdc: $(FINAL_VIEWS) constraints/func.sdc constraints/shift.sdc $(SDC_PROCEDURES) \
+		$(ROUTE_COMMON) flow/handoff_sdc.tcl
 	mkdir -p $(LAYOUT_LOGS)
 	HANDOFF_MODE=$(call sdc_mode,$*) HANDOFF_CORNER=$(call sdc_corner,$*) HANDOFF_SDC=constraints/$(call sdc_mode,$*).sdc \
 		HANDOFF_SDC_DIR=$(VIEWS_DIR) $(LAYOUT_ENV) $(OPENROAD) flow/handoff_sdc.tcl >$(LAYOUT_LOGS)/7_sdc_$*.log 2>&1 \
