@@ -46,11 +46,11 @@ proc slew_of {object} {
 # SINKS
 # Every register clock pin that a clock reaches. Macros and clock gates are
 # no sinks of the tree, as at sign-off, and macros are listed apart.
-# In shift mode the timer passes no rising edge through a clock gate, because
-# SE at 1 makes the condition on the falling arc of the gate in the kit Liberty
-# true, and that disables the rising arc, which has none. The registers and
-# macros behind the gates are left out of the insertion figures in this mode.
-# Their slews are unchanged and are checked with the tree.
+# In shift mode the timer passes no rising edge through a clock gate. The
+# PDK's Liberty gives the gate's falling arc a condition that SE at 1 makes
+# true, and the timer then drops the rising arc, which has no condition. The
+# registers and macros behind the gates are left out of the insertion figures
+# in this mode. Their slews are unchanged and are checked with the tree.
 set sinks [dict create]
 set macros [dict create]
 set gates [dict create]
