@@ -13,7 +13,8 @@ The last column names the bench run or CI check that covers each row. Every
 row up to R14 is covered by a test that passes in CI. R5, R13 and R14, and
 the ECO part of R1 and R6, are covered by runs of the ECO revision's
 testbench, which CI runs on the patched RTL. R15, from a review of release
-1.0, needs routed layouts and is covered by ``make handoff`` outside CI.
+1.0, and R16 and R17, from a review of the compact derivative's plan, need
+routed layouts and are covered outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +140,33 @@ testbench, which CI runs on the patched RTL. R15, from a review of release
        ``dac_frame`` has marked the committing frame start's frame.
      - ECO bench +test=eco_swap, +test=model
    * - R15
-     - Release 1.0: the handed-over SDCs source the sign-off command's helper
-       to place the port delays against the tree's reference pins, so an
-       integrator without that command can't read them.
+     - Release 1.0: the handed-over SDCs source the sign-off command's SDC
+       procedures to place the port delays against the tree's reference pins,
+       so an integrator without that command can't read them.
      - moderate
      - Each hand-off folder also holds, for each mode and sign-off corner, the
        SDC that the timer wrote after reading the constraints on the routed
        layout, with the delays and reference pins written out. The manifest
        says which file is which.
      - ``make handoff``, whose manifest fails if a written SDC sources a file
+       or leaves a port delay without its reference pin
+   * - R16
+     - Compact derivative: the plan moved the M8 pairs but did not derive the
+       static drop that they give, though its own figures (1.84% at 50%, 1.3
+       times the current density) pointed to a miss.
+     - moderate
+     - The plan derives the longest run along M7 to an M8 pair (about 10 um,
+       as in the base) and the drop expected from it.
+     - ``make compact-sign-off-run``, its ir check (run c002: 1.89% VDD, 1.69%
+       VSS)
+   * - R17
+     - Compact derivative: the routing estimate left out the bus tracks
+       between the table rows, and its comparison column named a region
+       report that belonged to another run.
+     - minor
+     - The estimate covers the region between the rows, and the report of run
+       c001 is kept with its record.
+     - ``make compact-region-usage``
    * - not adopted
      - Setting SKEW_TAPS to bring the cell count nearest the planned size was
        read as logic added to reach a size.

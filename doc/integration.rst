@@ -203,9 +203,9 @@ swaps the banks.
 Compact derivative
 ------------------
 
-The compact derivative is the base revision in a smaller outline: the same
-netlist, constraints, ports, budgets and function, laid out again at 65%
-utilization (run c002). It has its own routed database, GDS, LEF and
+The compact derivative is the base revision in a smaller outline. It has the
+same netlist, constraints, ports, budgets and function, laid out again at
+65% utilization (run c002). It has its own routed database, GDS, LEF and
 Liberty views, and the top level instantiates it in place of the base.
 
 .. list-table::
@@ -423,4 +423,13 @@ and wrote it out, each delay against the register clock pin nearest the mean
 arrival. That pin differs between corners, so the SDC of the corner being
 timed must be used. In fresh timer sessions on the base layout the
 stand-alone SDCs of function mode at SS and FF and of shift mode at SS gave
-the same slack at every endpoint as their sources.
+the same slack at every endpoint as their sources. Shift mode at FF, the ECO
+revision and the compact derivative were not compared.
+
+The stand-alone SDCs follow the handed-over SPEF and the PDK's Liberty. The
+sign-off command extracts its own parasitics and can pick another reference
+pin whose arrival lies within about 0.01 ps of the one written. In shift mode
+the PDK's clock-gate model passes no rising edge with ``scan_en`` at 1, so
+the pick is made among the registers outside the clock gates. Read with a
+gate model that passes the edge, the base's shift-mode SDC moved port slacks
+by up to 0.66 ps.

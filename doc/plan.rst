@@ -415,7 +415,11 @@ and only the logic zones shrink.
   inside the core. In the 89.64 um core only four pairs fit at that pitch,
   and the north band lies 17.6 um beyond the last one. We place five pairs at
   a 20.7 um pitch from 1.0 um, so that both bands lie under a pair, and keep
-  the M9 straps as they are.
+  the M9 straps as they are. The current of every cell then runs at most
+  about 10 um along an M7 strap to reach M8, as in the base (10.8 um), so we
+  expect the drop near the base's 1.84%. That figure sits at a table macro's
+  supply pins, whose current does not change, and the higher cell current
+  adds only on the rails and the lower straps.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -427,23 +431,32 @@ and the share under power straps, since the router counts both as used. The
 estimate uses floorplan figures only, but it was written after the first
 global route (run c001) had been read.
 
-* Window channel, 9.342 x 21.6 um. Along its width run 575 vertical tracks
-  clear of straps (M3 259, M5 170, M7 146). The 64 registered read bits, the
-  address, data and control of two macros and the clock, about 211 nets,
-  leave through the mouth: 37% of those tracks there, and about half of
-  that averaged over the channel. Along its height run 1,347 horizontal
-  tracks (M2 560, M4 450, M6 337), into which 276 pin stubs enter. With the
-  held-back share we expect about 38% vertical and 45% horizontal.
-* Over the table rows, above the macros. M5 (1,564 tracks clear of straps)
-  and M7 (1,370) carry the 528 bus bits and the ``bus_clk`` tree, 18% of
-  them. With the held-back share we expect about 46% on M5 and 35% on M7.
-* Logic zones. At the planned 61% cell density and the base's routed wire
-  length per cell area (331,152 um over 7,387 um2, run s006), the wires fill
-  about 22% of the tracks in each direction. With the held-back share we
-  expect about 47% horizontal and 42% vertical.
+* Window channel, 9.342 x 21.6 um. Along its width run 599 vertical tracks
+  (M3 259, M5 194, M7 146), of which the router holds back 16% and the M5
+  straps take 24. The 64 registered read bits, the address, data and
+  control of two macros and the clock, about 211 nets, leave through the
+  mouth. They fill 37% of the tracks there and about half of that averaged
+  over the channel. Along its height run 1,347 horizontal tracks (M2 560,
+  M4 450, M6 337), of which the router holds back 22% and the rails and M6
+  straps take 124. 276 pin stubs enter them. We expect about 40% vertical and
+  41% horizontal, and more for the mux and register wiring.
+* Over the table rows, above the macros. M5 (1,828 tracks, 264 under straps)
+  and M7 (1,370, about 100 under straps) carry the 528 bus bits and the
+  ``bus_clk`` tree. Split evenly, the bits take 14% of M5 and 19% of M7, and
+  with the held-back share we expect about 44% on M5 and 36% on M7.
+* Between the table rows. The bus bits cross this region too, on 9% of its
+  5,635 vertical tracks, on top of the logic below.
+* Logic zones. The base's routed cells (7,387 um2, run s006) over the
+  11,609 um2 of the compact core outside the macros and their halos give
+  64%. At the base's routed wire length per cell area (331,152 um over
+  7,387 um2) the wires then fill about 22% of the tracks in each direction.
+  The router holds back 31% of the horizontal tracks, counting the rails and
+  straps, and 21% of the vertical ones, so we expect about 53% horizontal and
+  43% vertical, and 53% vertical between the rows with the bus.
 
 The global router's figures for run c001 (``make compact-region-usage``,
-percent of the tracks in the region) compare as follows.
+percent of the tracks in the region, kept with the run record First compact
+layout) compare as follows.
 
 .. list-table::
    :header-rows: 1
@@ -453,29 +466,33 @@ percent of the tracks in the region) compare as follows.
      - Router c001, H / V
      - Base router s006, H / V
    * - Window channels
-     - 45% / 38%
+     - 41% / 40%
      - 51 to 56% / 50 to 52%
      - 50 to 53% / 47 to 54%
    * - Over the table rows (M5, M7)
-     - 46%, 35%
+     - 44%, 36%
      - 47%, 39%
      - 47%, 41%
    * - Between the table rows
-     - 47% / 42%
+     - 53% / 53%
      - 69% / 52%
      - 60% / 51%
    * - East zone
-     - 47% / 42%
+     - 53% / 43%
      - 52% / 45%
      - 47% / 39%
    * - West zone
-     - 47% / 42%
+     - 53% / 43%
      - 63% / 49%
      - 53% / 41%
 
-The channels and the space over the rows came out as estimated, with about
-ten points more in the channels for the mux and register wiring that the
-crossing count leaves out. Between the rows the router reads 22 points
-more horizontal demand than the average. That region holds the DSP logic that
-spilled west and carries both rails' window sums east to it. No region
-overflowed (run c001: 0 overflow, the worst gcell at 90% of its tracks).
+Over the rows, in the east zone and in the vertical direction between the
+rows the router came within 3 points of the estimate. The channels read 10
+to 15 points more, for the mux and register wiring that the crossing count
+leaves out. Between the rows the router reads 16 points more horizontal
+demand than the estimate. That region holds the DSP logic that spilled west,
+and it carries both rails' window sums east to it. The west zone reads 10
+points more horizontal demand, from the 138 signal pins on the buffer
+macro's east edge and their hold buffers, which an average over the zone
+leaves out. No region overflowed (run c001: 0 overflow, the worst gcell at
+90% of its tracks).

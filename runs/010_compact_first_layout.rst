@@ -30,8 +30,11 @@ expects.
    * - mod_clk setup at SS, placed, ideal clocks
      - +77.8 ps
      - +95.5 ps (p010)
-   * - mod_clk setup at SS, global route (flow)
+   * - mod_clk setup at SS, global route before repair (flow)
+     - -18.0 ps, 12 endpoints
      - +11.4 ps
+   * - mod_clk setup at SS, global route after repair (flow)
+     - +13.0 ps
      - +12.2 ps
    * - Overflow at global route
      - 0
@@ -39,15 +42,21 @@ expects.
    * - Gcells above 80% (M2 to M7)
      - 213 of 41,559
      - 88 of 56,776
-   * - mod_clk setup at SS, routed (flow)
+   * - mod_clk setup at SS, final stage (flow)
      - +15.3 ps
-     - 
+     - +19.7 ps
    * - Router violations
      - 0
      - 0
    * - ``mbus_in`` hold buffers
      - 1,121
      - 996
+
+The repair at global route took setup from -18.0 ps to +13.0 ps, close to
+the base's +12.2 ps, so the run went on to detailed routing. The region usage
+of this run is kept in ``runs/010_region_usage.rpt``. It comes from a rebuild
+of c001's settings in a scratch folder, which gave c001's placement,
+congestion and final timing exactly.
 
 Sign-off
 --------

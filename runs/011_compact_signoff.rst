@@ -7,11 +7,9 @@ Run c002 is the compact derivative with five M8 pairs at a 20.7 um pitch
 build of the same settings in a scratch folder gave a byte-identical DEF.
 
 The grid change moved the placement, since the first stage whose inputs
-changed was the power grid. Setup at global route read -11.8 ps in the flow
-with four failing endpoints, then +32.0 ps after detailed routing and
-extraction. Setup on this block has read worse at global route than after
-extraction before (the base: +12.2 ps at global route, +28.6 ps at
-sign-off), and the four endpoints missed by at most 11.8 ps, so we routed it.
+changed was the power grid. At global route setup read -11.8 ps before the
+repair (four endpoints) and +17.1 ps after it, against +13.0 ps in c001 and
++12.2 ps in the base, and the flow's final stage read +32.0 ps.
 
 Sign-off
 --------
@@ -73,10 +71,14 @@ yet. The rows in ``runs/signoff.csv`` come from this run.
      - 17,210.5 um2
      - 17,210.5 um2
      - 22,179.6 um2
+   * - ``mbus_in`` hold buffers
+     - 1,121
+     - 1,026
+     - 996
 
 The worst drop is back at a table macro's supply pins, as in the base, and
 the north strip that failed in c001 now reads no more than the middle of the
-core. The port slacks are in the README.
+core. The port slacks of c002 are listed with the targets of the block.
 
 Checks of our own
 -----------------
@@ -85,8 +87,23 @@ On the c002 layout the floorplan check (utilization 64.99%, keep-outs, pin
 sides, facing macros, ten chains, layers M2 to M7), the clock check at SS,
 FF and TT in both modes, scan shift through every chain, the four-state
 check and the SLVT share passed. The clock check's worst tree pin was the
-gate output at table macro ``u_shape_q.u_w0b0`` at SS, 70.4 ps against the
-80 ps limit.
+output of the clock gate of table macro ``u_shape_q.u_w1b0``
+(``u_shape_q.u_gate_w1b0.u_icg/GCLK``) at SS, 70.4 ps against the 80 ps
+limit.
+
+ECO on the compact layout
+-------------------------
+
+The bank-select fence keeps its size and its whitespace, so that the ECO
+stage can be applied to this layout later. As a trial in a scratch folder (run
+e002), the patch generator ran against the c002 routed netlist and the ECO
+stage (``flow/eco.tcl``) on the c002 database with the compact settings. It added
+68 cells and removed 16 (14 swept, 2 registers), placed the new registers
+within 7.6 um of their aims in the ingest, buffer and configuration area as
+in the base, and rerouted with 0 router and antenna violations in 6 s. The
+flow's final stage read +32.0 ps of setup at SS and +7.3 ps of hold at FF,
+as before the ECO. This layout was not signed off, and make does not build
+it.
 
 Not checked here
 ----------------
