@@ -15,7 +15,9 @@ Sign-off
 --------
 
 Every check passed but the record, which had no rows for the derivative
-yet. The rows in ``runs/signoff.csv`` come from this run.
+yet. The same layout, rebuilt byte-identical at commit 449c3ff, was then
+signed off again with ``--record`` (run c003), which passed every check and
+wrote the derivative's rows into ``runs/signoff.csv``.
 
 ::
 

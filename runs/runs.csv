@@ -24,3 +24,4 @@ s006,56ed8c7 make signoff --release from a clean clone with an empty HOME (both 
 c001,e4bc70e with the compact settings uncommitted (65% and its core only) make compact-layout then compact-sign-off-run,signoff,22.8,0,,7.6,0,0,7357.5,50303,5.0,compact; sign-off failed ir (VDD 2.22% VSS 2.38% at the north band) and record; routed utilization 68.8%
 c002,cbd0514 make compact-layout then compact-sign-off-run (five M8 pairs at 20.7 um),signoff,40.6,0,274.3,7.4,0,0,7378.8,50463,6.5,compact; all checks passed but record (no rows yet); IR 1.89% VDD 1.69% VSS; global route -11.8 ps in the flow
 e002,6ff5532 ECO patch and stage on the c002 compact database in a scratch folder,eco,32.0,0,229.4,7.3,0,0,,,,trial only; 68 cells added 16 removed; flow final stage figures; not signed off and not built by make
+c003,449c3ff make compact-sign-off-run --record (the c002 layout rebuilt byte-identical),signoff,40.6,0,274.3,7.4,0,0,7378.8,50463,6.5,compact; SIGNOFF PASS with the figures recorded into runs/signoff.csv by the sign-off command

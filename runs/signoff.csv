@@ -39,15 +39,15 @@ anatase_mod_compact,bench_steady_end_ns,23145.7
 anatase_mod_compact,bench_steady_start_ns,1302.5
 anatase_mod_compact,bench_throughput_mbps,2250.2
 anatase_mod_compact,cell_area_um2,7378.78
-anatase_mod_compact,core_area_um2,16031.93
-anatase_mod_compact,die_area_um2,17210.47
+anatase_mod_compact,core_area_um2,16031.9
+anatase_mod_compact,die_area_um2,17210.5
 anatase_mod_compact,excepted_endpoints,4
 anatase_mod_compact,exceptions,6
 anatase_mod_compact,hold_slack_ns,0.007355
 anatase_mod_compact,max_delays_ns,10.8888
 anatase_mod_compact,period_ns,0.8888
-anatase_mod_compact,power_mw,51.72
+anatase_mod_compact,power_mw,51.7197
 anatase_mod_compact,setup_slack_ns,0.040611
 anatase_mod_compact,synth_cells,44218
 anatase_mod_compact,timed_endpoints,25124
-anatase_mod_compact,wire_length_um,333547.03
+anatase_mod_compact,wire_length_um,333547
