@@ -25,3 +25,5 @@ c001,e4bc70e with the compact settings uncommitted (65% and its core only) make 
 c002,cbd0514 make compact-layout then compact-sign-off-run (five M8 pairs at 20.7 um),signoff,40.6,0,274.3,7.4,0,0,7378.8,50463,6.5,compact; all checks passed but record (no rows yet); IR 1.89% VDD 1.69% VSS; global route -11.8 ps in the flow
 e002,6ff5532 ECO patch and stage on the c002 compact database in a scratch folder,eco,32.0,0,229.4,7.3,0,0,,,,trial only; 68 cells added 16 removed; flow final stage figures; not signed off and not built by make
 c003,449c3ff make compact-sign-off-run --record (the c002 layout rebuilt byte-identical),signoff,40.6,0,274.3,7.4,0,0,7378.8,50463,6.5,compact; SIGNOFF PASS with the figures recorded into runs/signoff.csv by the sign-off command
+s007,9db8c89 make signoff --release from a clean clone with an empty HOME (three layouts),signoff,28.6,0,280.2,5.8,0,0,7387.1,50318,2.8,stopped after the base passed with release bars; base figures only
+s008,da03635 make signoff --release from a clean clone with an empty HOME (three layouts),signoff,22.9,0,274.3,5.8,0,0,7378.8,50463,6.5,release 1.1: SIGNOFF PASS base ECO and compact with release bars; record 19/19 20/20 19/19; 19 own steps passed; 72 min 34 s; setup base +28.6 compact +40.6 ps
