@@ -421,11 +421,11 @@ stand-alone SDCs need no such procedure. For each mode and corner the timer
 read the SDC on the routed DEF and SPEF with that corner's libraries alone
 and wrote it out, each delay against the register clock pin nearest the mean
 arrival. That pin differs between corners, so the SDC of the corner being
-timed must be used. In fresh timer sessions on the base and the compact
-layouts, the stand-alone SDCs of function mode at SS and FF and of shift mode
-at SS gave the same slack at every endpoint as their sources. In shift mode
-at FF every port slack was the same, and one register endpoint moved by at
-most 0.007 ps. The ECO revision's SDCs were not compared.
+timed must be used. In fresh timer sessions on the three layouts, whose DEFs
+equal those of release run s008, the stand-alone SDCs of function mode at SS and FF and of shift
+mode at SS gave the same slack at every endpoint as their sources. In shift
+mode at FF every port slack was the same, and one or two register endpoints
+moved by at most 0.007 ps.
 
 The stand-alone SDCs follow the handed-over SPEF and the PDK's Liberty. The
 sign-off command extracts its own parasitics and can pick another reference
