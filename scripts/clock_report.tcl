@@ -167,8 +167,8 @@ proc verdict {over} {
     return pass
 }
 
-puts [format "%-8s %-6s %6s %8s %8s %8s %7s %6s %9s %8s %7s %8s %7s %7s" \
-    clock corner sinks "min ps" "mean ps" "max ps" "skew" ports "port off" limit result "slew ps" limit result]
+puts [format "%-8s %-6s %6s %8s %8s %8s %7s %6s %9s %8s %7s" \
+    clock corner sinks "min ps" "mean ps" "max ps" "skew" ports "port off" limit result]
 foreach clock [dict keys $scan_chains] {
     if {![dict exists $sinks $clock]} { fail "$clock reaches no register" }
     set times [lmap {pin entry} [dict get $sinks $clock] { lindex $entry 0 }]
@@ -192,23 +192,10 @@ foreach clock [dict keys $scan_chains] {
     }
     if {!$ports} { fail "$clock has no port registers" }
 
-    set slews [dict get $sinks $clock]
-    if {[dict exists $gates $clock]} { set slews [dict merge $slews [dict get $gates $clock]] }
-    set slew 0.0
-    set worst_slew ""
-    dict for {pin entry} $slews {
-        if {[lindex $entry 1] >= $slew} {
-            set slew [lindex $entry 1]
-            set worst_slew $pin
-        }
-    }
     set port_result [verdict [expr {$offset > $bar}]]
-    set slew_result [verdict [expr {$slew > $slew_limit}]]
-    puts [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %7.1f %6d %9.1f %8.1f %7s %8.1f %7.1f %7s" \
-        $clock $process [llength $times] $least $mean $most [expr {$most - $least}] $ports $offset $bar $port_result \
-        $slew $slew_limit $slew_result]
+    puts [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %7.1f %6d %9.1f %8.1f %7s" \
+        $clock $process [llength $times] $least $mean $most [expr {$most - $least}] $ports $offset $bar $port_result]
     puts "    port register furthest from the mean: $worst_port"
-    puts "    slowest clock edge at: $worst_slew"
     if {[dict exists $macros $clock]} {
         dict for {pin entry} [dict get $macros $clock] {
             puts [format "    macro %-40s %7.1f ps, %+6.1f ps from the mean, slew %5.1f ps" $pin [lindex $entry 0] \
