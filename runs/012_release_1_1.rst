@@ -97,3 +97,12 @@ the records. None of them changed a layout.
 Not run: the ECO bench in four states and at gate level outside the sign-off
 command's own gate-level check, the ECO script on the compact layout beyond
 the trial of run e002, and any fault of our own under ``[[fault]]``.
+
+After the release, commit 8b4cfd5 took the slew verdict out of the clock
+check's insertion table, since the tree-pin check judges the same pins and
+more against the same limit, and commit 8eb46c8 made the stand-alone SDC
+script read its SDC through ``read_constraints`` instead of a copy of it. The
+clock check then passed on the base, ECO and compact layouts in both modes at
+SS, FF and TT, and still failed with a 30 ps limit. The compact layout's
+function-mode SS and shift-mode FF SDCs written after the change were
+byte-identical to those before it. The sign-off command was not run again.
