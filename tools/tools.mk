@@ -18,13 +18,16 @@ SYNTH_NETLIST := $(SYNTH_DIR)/anatase_mod.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_LOG := $(SYNTH_DIR)/synth.log
 
-STAMP_FILES_synth = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-STAMP_VALUES_synth = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(SYNTH_VT)" THREADS=$(THREADS)
+# A speed grade synthesizes in its own folder with MOD_PERIOD (ps) set, which
+# the function-mode SDC reads.
+SYNTH_STAMP := $(subst /,_,$(SYNTH_DIR))
+STAMP_FILES_$(SYNTH_STAMP) = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+STAMP_VALUES_$(SYNTH_STAMP) = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(SYNTH_VT)" THREADS=$(THREADS) $(if $(MOD_PERIOD),MOD_PERIOD=$(MOD_PERIOD))
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+$(SYNTH_NETLIST): $(STAMPS)/$(SYNTH_STAMP).sha
 	rm -rf $(SYNTH_STAGES) $(SYNTH_NETLIST)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) >$(SYNTH_LOG) 2>&1 \
+	MOD_PERIOD=$(MOD_PERIOD) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) >$(SYNTH_LOG) 2>&1 \
 		|| { tail -n 40 $(SYNTH_LOG); exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(SYNTH_LOG) || true
 
@@ -34,14 +37,14 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/anatase_mod.v
 STAMP_FILES_eco_synth = $(addprefix $(ECO_SRC)/,design.json $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
-STAMP_VALUES_eco_synth = $(STAMP_VALUES_synth)
+STAMP_VALUES_eco_synth = $(STAMP_VALUES_$(SYNTH_STAMP))
 
 $(STAMPS)/eco_synth.sha: $(ECO_DESIGN)
 
 $(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(ECO_SRC) && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(ECO_SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) \
+	cd $(ECO_SRC) && MOD_PERIOD= gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(ECO_SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) \
 		>$(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(ECO_SYNTH_DIR)/synth.log || true
 
