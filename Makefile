@@ -59,6 +59,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/eco.mk
 include flow/compact.mk
+include flow/fast.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
 
@@ -190,23 +191,21 @@ eco-check-floorplan eco-clock-report eco-scan-shift eco-xcheck eco-slvt-share: e
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench -j $(THREADS)
 
-# The compact derivative runs the base's steps in its own folders.
-COMPACT_SIGNOFF_STEPS := $(addprefix compact-,$(SIGNOFF_STEPS))
+# Every layout's steps run in turn, each on the routed netlist and DEF of its
+# own layout, and every step runs whatever failed before it.
+SIGNOFF_LAYOUTS := base eco compact fast
+LAYOUT_STEPS_base := $(SIGNOFF_STEPS)
+LAYOUT_STEPS_eco := $(ECO_SIGNOFF_STEPS)
+LAYOUT_STEPS_compact := $(addprefix compact-,$(SIGNOFF_STEPS))
+LAYOUT_STEPS_fast := $(addprefix fast-,$(SIGNOFF_STEPS))
+ALL_SIGNOFF_STEPS := $(foreach layout,$(SIGNOFF_LAYOUTS),$(LAYOUT_STEPS_$(layout)))
 
-signoff: gds eco-gds compact-gds
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
-			|| failed="$$failed $$step"; \
-	done; \
-	for step in $(ECO_SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	for step in $(COMPACT_SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step CHECK_NETLIST=$(COMPACT_LAYOUT_DIR)/6_final.v \
-			CHECK_DEF=$(COMPACT_LAYOUT_DIR)/6_final.def || failed="$$failed $$step"; \
+signoff: gds eco-gds compact-gds fast-gds
+	@failed=""; for step in $(ALL_SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step CHECK_STAGE=final || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS)) steps passed"
+	echo "signoff: $(words $(ALL_SIGNOFF_STEPS)) steps passed"
 
 # TOOLS
 OPEN_TOOLS := signoff openroad verilator yosys
@@ -219,7 +218,7 @@ tools:
 # CI
 # The steps run in order and the first failure stops the run.
 CI_STEPS := tools model-test bench place eq early check-floorplan eco-bench eco-eq-synth \
-	compact-place compact-eq compact-early compact-check-floorplan
+	compact-place compact-eq compact-early compact-check-floorplan fast-place fast-eq fast-early fast-check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -234,4 +233,4 @@ eco-eq-synth:
 	$(MAKE) --no-print-directory eco-eq ECO_EQ_NETLIST=$(ECO_SYNTH_NETLIST)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(ECO_DIR) $(COMPACT_DIR) $(BUILD)/signoff $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(ECO_DIR) $(COMPACT_DIR) $(FAST_DIR) $(BUILD)/signoff $(STAMPS)

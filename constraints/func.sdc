@@ -1,9 +1,14 @@
 # CLOCKS
 
+# mod_clk is rounded down from 1/1.125 GHz so that the block runs at least at the
+# target rate. The speed grade sets its own period in ps as MOD_PERIOD, in the
+# environment of the flow and in the sign-off mode's variables.
 set mod_period 888.8
+if {[info exists ::env(MOD_PERIOD)] && $::env(MOD_PERIOD) ne ""} {
+    set mod_period $::env(MOD_PERIOD)
+}
 set bus_period 1000.0
 
-# mod_clk is rounded down from 1/1.125 GHz so that the block runs at least at the target rate
 create_clock -name mod_clk -period $mod_period [get_ports mod_clk]
 create_clock -name bus_clk -period $bus_period [get_ports bus_clk]
 

@@ -3,8 +3,9 @@
 # SLVT share of the placed cells. The four-state runs take their command line
 # from four_state_run in tools/checks_tools.mk.
 CHECKS_DIR := $(BUILD)/checks
-CHECK_NETLIST ?= $(PLACED_NETLIST)
-CHECK_DEF ?= $(PLACED_DEF)
+# The checks take the placed layout, or the routed one with CHECK_STAGE=final.
+CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_DIR)/6_final.v,$(PLACED_NETLIST))
+CHECK_DEF ?= $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_DIR)/6_final.def,$(PLACED_DEF))
 SLVT_LIMIT_PCT := 28
 MODEL_FILES := $(wildcard models/*.sv)
 four_state_command = $(if $(four_state_run),$(call four_state_run,$(1),$(2)),$(error the four-state checks need four_state_run from tools/checks_tools.mk))

@@ -1,0 +1,43 @@
+# SPEED GRADE
+# The base's frozen RTL synthesized and laid out again for mod_clk at 800 ps.
+# The period reaches synthesis, every layout stage and the clock check as
+# MOD_PERIOD, which the function-mode SDC reads, and the settings that differ
+# are in flow/fast.tcl. A sub-make runs the same stages and checks in the
+# grade's own folders, synthesis included. The grade keeps the base's die,
+# pins and macros, which its floorplan check compares with the base's.
+FAST_PERIOD_PS := 800
+FAST_CONFIG := signoff/anatase_mod_fast.toml
+FAST_SETTINGS := flow/fast.tcl
+FAST_DIR := $(BUILD)/fast
+FAST_LAYOUT_DIR := $(FAST_DIR)/layout
+FAST_DESIGN := $(FAST_DIR)/design.json
+FAST_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FAST_DIR)/synth MOD_PERIOD=$(FAST_PERIOD_PS) \
+	LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) CONFIG=$(FAST_CONFIG) \
+	CHECKS_DIR=$(FAST_DIR)/checks EQ_DIR=$(FAST_DIR)/eq SIGNOFF_OUT=$(BUILD)/signoff/anatase_mod_fast \
+	EARLY_OUT=$(BUILD)/signoff/fast_early FLOORPLAN_REFERENCE=$(BASE_OUTLINE)
+
+# The sign-off command's bench runs at the design description's period.
+$(FAST_DESIGN): design.json scripts/grade_design
+	mkdir -p $(FAST_DIR)
+	scripts/grade_design design.json mod_clk $(shell python3 -c 'print($(FAST_PERIOD_PS) / 1000)') >$@.part
+	mv $@.part $@
+
+# Synthesis, layout stages, pictures, checks and views in the grade's folder,
+# as fast-synth or fast-global-route
+FAST_TARGETS := synth $(COMPACT_TARGETS)
+FAST_RULES := $(addprefix fast-,$(FAST_TARGETS))
+
+.PHONY: $(FAST_RULES) fast-layout fast-handoff
+$(FAST_RULES): fast-%: $(FAST_DESIGN)
+	$(FAST_MAKE) $*
+
+# The floorplan check compares the grade's outline with the base's.
+fast-check-floorplan: $(BASE_OUTLINE)
+
+fast-layout: $(FAST_DESIGN)
+	$(FAST_MAKE) gds clock-report
+
+fast-handoff: $(FAST_DESIGN)
+	$(FAST_MAKE) revision-handoff HANDOFF_REVISION=fast
+
+handoff: fast-handoff
