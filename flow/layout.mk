@@ -9,7 +9,7 @@ LAYOUT_SETTINGS ?=
 PLACED_DEF ?= $(LAYOUT_DIR)/3_3_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_place.v
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR) \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) MOD_PERIOD=$(MOD_PERIOD)
 LAYOUT_COMMON = flow/config.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 # One stage with its log, which ends with the stage's run time
@@ -30,7 +30,11 @@ STAMP_FILES_$(LAYOUT_STAMP)_global_place = $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC)
 STAMP_FILES_$(LAYOUT_STAMP)_scan_chains = $(LAYOUT_DIR)/3_1_gpl.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl
 STAMP_FILES_$(LAYOUT_STAMP)_place = $(LAYOUT_DIR)/3_2_scan.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/place.tcl
 STAMP_FILES_$(LAYOUT_STAMP)_place_report = $(LAYOUT_DIR)/3_3_place.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/report.tcl
-STAMP_VALUES_$(LAYOUT_STAMP)_floorplan = THREADS=$(THREADS)
+# A speed grade's period (MOD_PERIOD, ps) reaches every stage through the SDC.
+LAYOUT_VALUES = $(if $(MOD_PERIOD),MOD_PERIOD=$(MOD_PERIOD))
+STAMP_VALUES_$(LAYOUT_STAMP)_floorplan = THREADS=$(THREADS) $(LAYOUT_VALUES)
+$(foreach stage,pdn global_place scan_chains place place_report cts global_route detail_route final,\
+	$(eval STAMP_VALUES_$(LAYOUT_STAMP)_$(stage) = $$(LAYOUT_VALUES)))
 
 $(STAMPS)/$(LAYOUT_STAMP)_floorplan.sha: $(LAYOUT_NETLIST)
 $(STAMPS)/$(LAYOUT_STAMP)_pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb
@@ -76,15 +80,27 @@ place-report: $(LAYOUT_DIR)/reports/place_summary.rpt $(LAYOUT_DIR)/place.png
 	@cat $(LAYOUT_DIR)/reports/place_summary.rpt
 
 # FLOORPLAN CHECK
-# Floorplan and scan targets
+# Floorplan and scan targets. Every run lists the die, pins and macros in
+# reports/outline.txt, and a layout that must keep another's outline names
+# that listing in FLOORPLAN_REFERENCE.
 FLOORPLAN_DESIGN ?= $(LAYOUT_DIR)/3_3_place.odb
+FLOORPLAN_REFERENCE ?=
 
 check-floorplan: $(FLOORPLAN_DESIGN)
 	mkdir -p $(LAYOUT_LOGS)
-	CHECK_DESIGN=$(FLOORPLAN_DESIGN) $(LAYOUT_ENV) $(PNR) scripts/check_floorplan.tcl \
+	CHECK_DESIGN=$(FLOORPLAN_DESIGN) FLOORPLAN_REFERENCE=$(FLOORPLAN_REFERENCE) $(LAYOUT_ENV) $(PNR) scripts/check_floorplan.tcl \
 		>$(LAYOUT_LOGS)/check_floorplan.log 2>&1; status=$$?; \
-		grep -E '^(MISS|FLOORPLAN CHECK|utilization|core|keep-outs|pin sides|bus pins|macros|chain|scan flops|routing)' \
+		grep -E '^(MISS|FLOORPLAN CHECK|utilization|core|keep-outs|pin sides|bus pins|macros|chain|scan flops|routing|outline)' \
 		$(LAYOUT_LOGS)/check_floorplan.log; exit $$status
+
+# The base's outline, which the speed grade compares its own with. The base's
+# floorplan check writes it. A miss elsewhere in that check is reported by the
+# base's own check-floorplan, and only a run that wrote no listing stops here.
+BASE_OUTLINE := $(BUILD)/layout/reports/outline.txt
+
+$(BASE_OUTLINE): $(BUILD)/layout/3_3_place.odb scripts/check_floorplan.tcl
+	rm -f $@
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_REFERENCE= || test -f $@
 
 # ROUTING
 # Clock tree with repair after it, global and detailed route, and the final
@@ -172,26 +188,27 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/picture.tcl scripts/inde
 	OPENBLAS_NUM_THREADS=$(THREADS) python3 scripts/indexed_png.py $(LAYOUT_DIR)/final.ppm $@
 	rm $(LAYOUT_DIR)/final.ppm
 
-GCELL_FILES = $(addprefix $(LAYOUT_DIR)/reports/,gcell_usage.csv macros.csv)
+# One pass over the gcells writes the usage of each gcell, the macro outlines
+# and the tracks used by region: window channels, table rows, the logic
+# between the rows, the bus bands and the zones to the west and east.
+GCELL_USAGE = $(LAYOUT_DIR)/reports/gcell_usage.csv
+MACRO_OUTLINES = $(LAYOUT_DIR)/reports/macros.csv
+REGION_USAGE = $(LAYOUT_DIR)/reports/region_usage.rpt
 
-$(GCELL_FILES) &: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_COMMON) scripts/gcell_usage.tcl
+$(GCELL_USAGE) $(MACRO_OUTLINES) $(REGION_USAGE) &: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_COMMON) scripts/gcell_usage.tcl
 	$(call layout_stage,scripts/gcell_usage.tcl,5_1_gcells)
 
-$(LAYOUT_DIR)/congestion.png: $(GCELL_FILES) scripts/congestion_map.py scripts/indexed_png.py
-	python3 scripts/congestion_map.py --usage $(word 1,$(GCELL_FILES)) --macros $(word 2,$(GCELL_FILES)) \
+$(LAYOUT_DIR)/congestion.png: $(GCELL_USAGE) $(MACRO_OUTLINES) scripts/congestion_map.py scripts/indexed_png.py
+	python3 scripts/congestion_map.py --usage $(GCELL_USAGE) --macros $(MACRO_OUTLINES) \
 		--source $(LAYOUT_DIR)/5_1_grt.odb --out $@ >$(LAYOUT_DIR)/reports/congestion.rpt \
 		|| { cat $(LAYOUT_DIR)/reports/congestion.rpt; exit 1; }
-
-# Tracks used by region: window channels, table rows, the logic between the
-# rows, the bus bands and the zones to the west and east
-$(LAYOUT_DIR)/reports/region_usage.rpt: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_COMMON) scripts/region_usage.tcl
-	$(call layout_stage,scripts/region_usage.tcl,5_1_regions)
 
 .PHONY: final-picture congestion-map region-usage
 final-picture: $(LAYOUT_DIR)/final.png
 congestion-map: $(LAYOUT_DIR)/congestion.png
 	@cat $(LAYOUT_DIR)/reports/congestion.rpt
-region-usage: $(LAYOUT_DIR)/reports/region_usage.rpt
+region-usage: $(REGION_USAGE)
+	@cat $(REGION_USAGE)
 
 # HAND-OFF VIEWS
 # Liberty at each corner and the abstract LEF, from an SDC without the port

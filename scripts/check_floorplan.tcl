@@ -278,6 +278,103 @@ if {[file extension $design] eq ".def"} {
     if {"$low-$high" ne "M2-M7"} { miss "the database routes signals on $low-$high" }
 }
 
+# OUTLINE
+# The die, every pin box and every macro's origin and orientation, in database
+# units, one sorted line each. A speed grade must fit the base's place on the
+# chip. Its check names the base's listing in FLOORPLAN_REFERENCE and fails on
+# any difference.
+set outline [list "units [$block getDbUnitsPerMicron]"]
+set die [$block getDieArea]
+lappend outline "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set pins 0
+foreach bterm [$block getBTerms] {
+    incr pins
+    set boxes 0
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend outline "pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            incr boxes
+        }
+    }
+    if {!$boxes} { lappend outline "pin [$bterm getName] none" }
+}
+foreach macro $macros {
+    lassign [$macro getLocation] x y
+    lappend outline "macro [plain_name [$macro getName]] [[$macro getMaster] getName] $x $y [$macro getOrient]"
+}
+set outline [lsort -dictionary $outline]
+
+# Entries by kind and name. A pin with several boxes keeps them all, sorted.
+proc outline_entries {lines source} {
+    set entries [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq ""} continue
+        set fields [split $line " "]
+        if {[regexp {^units [0-9]+$} $line] || [regexp {^die( -?[0-9]+){4}$} $line]} {
+            set width 1
+        } elseif {[regexp {^pin \S+ (none|\S+( -?[0-9]+){4})$} $line]
+                  || [regexp {^macro \S+ \S+( -?[0-9]+){2} (R0|R90|R180|R270|MX|MY|MXR90|MYR90)$} $line]} {
+            set width 2
+        } else {
+            miss "line $number of $source is not understood: $line"
+            continue
+        }
+        dict lappend entries [join [lrange $fields 0 $width-1] " "] [join [lrange $fields $width end] " "]
+    }
+    dict map {key values} $entries { lsort -dictionary $values }
+}
+
+# The reference is read before this layout's listing is written, because it
+# can be an earlier listing of the same layout.
+set reference ""
+set reference_lines {}
+if {[info exists ::env(FLOORPLAN_REFERENCE)] && $::env(FLOORPLAN_REFERENCE) ne ""} {
+    set reference [file normalize $::env(FLOORPLAN_REFERENCE)]
+    if {[file exists $reference]} {
+        set handle [open $reference]
+        set reference_lines [split [read $handle] "\n"]
+        close $handle
+    } else {
+        miss "no reference outline $reference"
+        set reference ""
+    }
+}
+
+file mkdir $results_dir/reports
+set outline_file $results_dir/reports/outline.txt
+set handle [open $outline_file w]
+puts $handle [join $outline "\n"]
+close $handle
+puts [format "outline: die %.3f x %.3f um, %d pins and %d macros listed in %s" [microns [$die dx]] [microns [$die dy]] \
+    $pins [llength $macros] $outline_file]
+
+# Both listings are walked, so that a missing or an extra pin or macro counts
+# as well as one that moved.
+if {$reference ne ""} {
+    set own [outline_entries $outline $outline_file]
+    set expected [outline_entries $reference_lines $reference]
+    set differences 0
+    foreach key [lsort -dictionary -unique [concat [dict keys $own] [dict keys $expected]]] {
+        if {![dict exists $expected $key]} {
+            miss "$key is [join [dict get $own $key] "; "], not in the reference"
+        } elseif {![dict exists $own $key]} {
+            miss "$key is missing, reference [join [dict get $expected $key] "; "]"
+        } elseif {[dict get $own $key] ne [dict get $expected $key]} {
+            miss "$key is [join [dict get $own $key] "; "], reference [join [dict get $expected $key] "; "]"
+        } else {
+            continue
+        }
+        incr differences
+    }
+    if {$differences} {
+        puts "outline: $differences differences from the reference $reference"
+    } else {
+        puts "outline: $pins pins and [llength $macros] macros equal the reference $reference"
+    }
+}
+
 if {$misses} {
     puts "FLOORPLAN CHECK FAILED: $misses misses"
     exit 1
