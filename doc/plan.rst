@@ -135,6 +135,62 @@ these choices:
 * The port registers on each edge must sit within 5% of the period or 30 ps of
   the mean clock arrival. Budgets count from that mean.
 
+The slew at every pin of a clock tree (ports, buffers, gates, register and
+macro clock pins) is held to a target for each corner, which ``make
+clock-report`` checks on every layout in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Target
+     - Derivation
+   * - SS
+     - 80 ps
+     - Setup. Clock-to-QN plus setup of the LVT scan flop (SDFHx1) grows by
+       5.0 ps from a 20 ps clock edge to an 80 ps one (96.7 to 101.7 ps), and
+       by 5.3 ps for RVT. We give it at most 5 ps of the cycle. At 800 ps that
+       is also 10% of the period.
+   * - FF
+     - 60 ps
+     - Hold. A capture flop whose clock edge slows from 20 to 60 ps needs
+       2.0 ps more hold (LVT, 5.6 to 7.6 ps), while a launch flop on a sharp
+       edge gains nothing. We give it 2 ps of the 8 ps hold uncertainty.
+   * - TT
+     - 60 ps
+     - No timing is signed off at TT. Its slews lie between those at SS and
+       FF, and it takes the tighter FF target because the integrator uses the
+       typical view for setup and hold estimates alike.
+
+The tree builder sizes the tree for 45 ps at the register clock pins at SS.
+That leaves 35 ps for the routed wires and for the table gates, whose nets are
+the longest in the tree. The worst ``mod_clk`` pin of each layout, from the
+clock check (base, ECO and compact from release run s008, the speed grade
+from run f002):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SS
+     - TT
+     - FF
+   * - Base and ECO revision
+     - 70.7 ps
+     - 58.3 ps
+     - 54.6 ps
+   * - Compact derivative
+     - 70.4 ps
+     - 47.0 ps
+     - 36.9 ps
+   * - Speed grade
+     - 70.8 ps
+     - 48.5 ps
+     - 46.6 ps
+
+The worst pin is a table gate's input or output in every case. ``bus_clk``
+stays under 40 ps at every corner.
+
 Repair follows the tree with the SDC read again, setup at SS and hold at FF
 with both corners loaded. Most hold buffers land on the ``mbus_in`` stage 1
 inputs, where the 500 ps input budget with the 5% derate leaves each bit about
@@ -496,3 +552,212 @@ points more horizontal demand, from the 138 signal pins on the buffer
 macro's east edge and their hold buffers, which an average over the zone
 leaves out. No region overflowed (run c001: 0 overflow, the worst gcell at
 90% of its tracks).
+
+Speed grade
+-----------
+
+The speed grade is the base revision's frozen RTL (commit 7b45ba0,
+``SKEW_TAPS`` = 8) synthesized and laid out again for ``mod_clk`` at 800 ps
+(1.25 GHz). It takes the base's place in the SoC floorplan, so the die
+(208.494 x 106.380 um), every pin and every macro keep the base's layer,
+coordinates and orientation. The floorplan check compares them with the base
+layout and fails on any difference. Data rates scale with the clock:
+2,500 Mbit/s in and 5 GS/s per rail at the DAC bus. Port budgets, uncertainty,
+latency (at most 13 clocks) and ``bus_clk`` are the base's.
+
+The grade is a setting of the base's scripts. Synthesis, every layout stage,
+the clock check and the hand-off views read ``MOD_PERIOD`` = 800 ps through the
+function-mode SDC, ``flow/fast.tcl`` holds the layout settings that differ,
+and make runs the stages in ``build/fast``.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Single-cycle ``mod_clk`` paths lose exactly 88.8 ps, since the port delays,
+uncertainty and clock latency do not depend on the period. We restated the
+base's figures with a sign-off timing run of the routed base under the fast
+limits (run f000), and read each path class with ``scripts/path_classes.tcl``
+on sign-off's own extraction. The figures equal the sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class (setup at SS)
+     - Base at 800 ps (f000)
+     - Failing endpoints
+   * - Skew FIR, from ``u_align`` into the lanes
+     - -60.2 ps
+     - 228
+   * - Skew FIR, its own registers into the lanes
+     - -58.6 ps
+     - 322
+   * - Skew FIR out to the gain-phase matrix
+     - -34.1 ps
+     - 33
+   * - Gain-phase matrix
+     - -44.3 ps
+     - 65
+   * - Window sums and carry
+     - +37.9 ps
+     - 0
+   * - Into and out of the table macros
+     - +213.7 / +498.4 ps
+     - 0
+   * - Into and out of the buffer macro
+     - +288.9 / +509.7 ps
+     - 0
+   * - Framer inputs
+     - +18.3 ps
+     - 0
+   * - ``s_axis_tready``
+     - +74.6 ps
+     - 0
+   * - DAC bus
+     - +196.8 ps
+     - 0
+
+Sign-off counts 414 failing endpoints in all (TNS -8.98 ns), all on
+``mod_clk``, and hold at FF stays at +5.8 ps. The worst path
+(``u_align.q_out[17]`` to ``u_skew.g_lane[1].held[0][3]``) holds 767 ps of
+XOR, XNOR, MAJ and AO cells, mostly RVT, and its launch clock arrives
+55.9 ps after its capture clock in the flow's timer.
+
+Path budget
+~~~~~~~~~~~
+
+At SS a cycle of 800 ps leaves 773 ps after the setup uncertainty. The LVT
+scan flop takes about 100 ps of it (clock-to-QN 77.5 ps and setup 23.0 ps at
+a 40 ps clock edge). We keep 20 ps for skew between launch and capture and
+15 ps for the 5% derates on the part of the tree that the two do not share.
+A register-to-register path may therefore hold about 640 ps of derated
+logic and wire, or about 610 ps before the derate. The base's worst FIR path
+must lose about 130 ps of the 767 ps it has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Budget at 800 ps
+     - How it is met
+   * - Skew FIR stages, gain-phase matrix
+     - 610 ps of logic and wire, slack at least 10 ps in the flow after
+       routing
+     - synthesis at 800 ps, with LVT taking the carry-save trees and
+       final adders; the placement repair keeps 80 ps for the tree and
+       wires
+   * - Window sums and carry
+     - the same
+     - they already had 37.9 ps at 800 ps
+   * - Table and buffer macro paths
+     - the macro's 218 ps clock-to-output with a 10% derate, and 50 ps of
+       hold on its inputs at every corner
+     - macros clocked 60 ps ahead of the flops' mean as in the base; over
+       150 ps of setup is left either way
+   * - Framer inputs
+     - 400 ps after the mean clock arrival, less the uncertainty and the
+       port register's setup, for the port buffer, wire and logic
+     - a closure target of its own; the port registers' clock is held
+       near the mean arrival (below), and the sign-off port budgets judge it
+   * - ``s_axis_tready``
+     - 400 ps before the next mean arrival, after clock-to-QN
+     - 74.6 ps already in hand
+   * - DAC bus
+     - 356 ps before the next mean arrival, after clock-to-QN
+     - 196.8 ps already in hand
+
+Synthesis at 800 ps (LVT and RVT, the first giving the flops and clock
+buffers) gives 45,535 cells against the base's 44,218, 3% more, and 6,943.7
+um2 after the scan swap against 6,827.8. The growth is faster logic in the
+FIR and the matrix: the LVT share rises from 38% to 51%. With the base's
+macros the frozen core is then 50.56% full, inside the floorplan's 50 +/- 2%.
+Synthesis estimates 51.5 ps of slack on ``mod_clk`` after its layout
+estimate (base: 115.6 ps at 888.8 ps).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT only. SLVT enters in repair, on the paths that
+still miss after placement, the tree or routing, and must stay at or below 28%
+of the placed cells (about 14,400). The first placement repair of the fast
+netlist used 3,928 SLVT cells (7.8%). We expect the FIR and matrix stage ends
+and the port paths to take most of them, and plan for at most 20%, which
+leaves room for an ECO.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder, its buffers and its 45 ps aim at the register pins are the
+base's. The plan for the fast grade:
+
+* Launch and capture on the skew FIR. The registers of ``u_align`` and the
+  lanes of ``u_skew`` lie in the same east zone and should sit on sibling
+  branches, so that the 55.9 ps by which the base launched late on its worst
+  path does not recur. We take the skew that the tree builder leaves, and use
+  no further useful skew unless a routed run shows a stage-to-stage
+  imbalance. The hold that any skew costs is repaired at FF after the tree.
+* Framer port registers. The input budget counts from the mean clock arrival
+  at the port registers. A framer input register clocked earlier than the
+  mean loses that time from its 400 ps, which the clock check's port limit
+  (5% of the period, 40 ps) would not catch. The framer registers sit next to
+  the west clock port, where the tree is shallow, so we read their offsets
+  from the mean in the clock check and their slack in the sign-off port
+  budgets, and keep the slack at least 10 ps.
+* Room for hold repair. The base placed 1,227 hold buffers after its tree,
+  most of them on the ``mbus_in`` stage 1 inputs. The fast netlist keeps the
+  bus stages and their 500 ps budgets, so we expect a similar count, and keep
+  the repair's limit of 20% more cells. The channels keep their room for the
+  macro inputs.
+* Slew. The tree is built to the targets of the base's section Clock trees
+  (80 ps at SS, 60 ps at TT and FF), which the period of 800 ps sets.
+
+Power grid
+~~~~~~~~~~
+
+The grid was sized from an early power and IR run on the fast netlist. The
+sign-off command's extraction needs routed nets, so the run (f001) took the
+fast netlist through the base's layout settings to routing, and ran only the
+power and IR checks of the sign-off command on it.
+
+* Power on the workload at 800 ps is 57.5 mW against the base's 51.2 mW. The
+  table macros carry 1.34 mW each and the buffer 0.67 mW, 29.4 mW in all. The
+  estimate of about 64 mW had assumed a larger netlist than synthesis gave
+  (3% more cells than the base).
+* The base grid drops 2.03% on VDD and 1.99% on VSS, at the centre of the
+  table macro ``u_shape_i.u_w0b1``. The east zone, where the new cell current
+  gathers, drops only 1.08% (VDD) and 1.17% (VSS), and the west zone 1.0%.
+  The table macros decide the grid, not the logic.
+* The drop at a macro follows its distance from the M7 straps. The four
+  macros whose centres lie about 9 um from the nearest M7 pair drop 11.4 to
+  12.8 mV, the other four 5.3 to 7.8 mV. A macro's current climbs from its M4
+  pins to the M5 and M6 straps and then runs along M6 (1.32 ohm/um for a
+  0.288 um strap) to M7 (0.74 ohm/um), which at the base's 21.6 um pitch is
+  the longest and most resistive leg. M8 and M9 above are wide and close to
+  the supply pins, and they carry the block's pins, so they stay as they are.
+
+We therefore halve the M7 pitch to 10.8 um, everywhere, since M7 has room for
+it (16% used after global routing) and the bus corridor keeps 88% of its M7
+tracks. Two trials on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch
+     - VDD drop
+     - VSS drop
+     - Power
+   * - 21.6 um (base, f001)
+     - 2.03%
+     - 1.99%
+     - 57.5 mW
+   * - 10.8 um (f002)
+     - 1.32%
+     - 1.40%
+     - 58.5 mW
+   * - 7.2 um (trial)
+     - 1.13%
+     - 1.17%
+     - 60.0 mW
+
+The 10.8 um pitch leaves about 0.6% of margin on each rail, which covers the
+estimate's uncertainty in the macros' power. The finer pitch gains little more
+for another 33% of M7 under straps, so it is not taken.

@@ -15,13 +15,7 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 60              ;# ps at SS, macro clock pins ahead of the flops' mean
 
 # CLOCK CHECK
-# Slew limits on every clock-tree pin, by corner. TT keeps the 60 ps target.
-# The PDK's clock buffers and gates slew 1.4 to 1.5 times slower at SS than at
-# TT for the same input slew and load, and the tree's insertion delay grows
-# 1.35 times. SS takes 60 ps times the smaller ratio, rounded down to 80 ps.
-# FF keeps the TT target, because the slew at the table gates' inputs is
-# mostly wire and falls only about 6% from TT to FF.
-set clock_slew_limits {SS 80 TT 60 FF 60}  ;# ps
+set clock_slew_limits {SS 80 TT 60 FF 60}  ;# ps, setup budget at SS and hold budget at FF
 set port_skew_share 0.05             ;# of the period, or the floor if that is larger
 set port_skew_floor 30               ;# ps
 

@@ -173,6 +173,7 @@ foreach clock [dict keys $scan_chains] {
     if {![dict exists $sinks $clock]} { fail "$clock reaches no register" }
     set times [lmap {pin entry} [dict get $sinks $clock] { lindex $entry 0 }]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $clock $mean
     set least [tcl::mathfunc::min {*}$times]
     set most [tcl::mathfunc::max {*}$times]
     set period [get_property [get_clocks $clock] period]
@@ -202,6 +203,47 @@ foreach clock [dict keys $scan_chains] {
                 [expr {[lindex $entry 0] - $mean}] [lindex $entry 1]]
         }
     }
+}
+
+# PORT GROUPS
+# Signed offsets from the mean for each interface's port registers. A
+# register clocked before the mean loses its offset from an input budget,
+# which the limit above, taken on either side, allows.
+set port_groups {
+    "framer inputs"  {in  {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}}
+    "s_axis_tready"  {out s_axis_tready}
+    "DAC bus"        {out {dac_i* dac_q* dac_frame}}
+    "memory bus in"  {in  mbus_in*}
+    "memory bus out" {out mbus_out*}
+}
+puts ""
+puts [format "%-15s %9s %-8s %s" interface registers clock "offset from the mean, ps"]
+dict for {group entry} $port_groups {
+    lassign $entry direction patterns
+    set ports [get_ports $patterns]
+    if {$direction eq "in"} {
+        set clock_pins {}
+        foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+            lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+        }
+    } else {
+        set clock_pins [lmap pin [get_fanin -to $ports -startpoints_only -flat] {
+            if {![get_property $pin is_register_clock]} continue
+            set pin
+        }]
+    }
+    set offsets {}
+    set group_clock ""
+    foreach pin [lsort -unique [lmap pin $clock_pins { get_full_name $pin }]] {
+        foreach clock [dict keys $sinks] {
+            if {![dict exists $sinks $clock $pin]} continue
+            lappend offsets [expr {[lindex [dict get $sinks $clock $pin] 0] - [dict get $means $clock]}]
+            set group_clock $clock
+        }
+    }
+    if {![llength $offsets]} { fail "no port registers found for the $group" }
+    puts [format "%-15s %9d %-8s %+6.1f to %+6.1f" $group [llength $offsets] $group_clock \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 if {$falling_only} {
