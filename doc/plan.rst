@@ -698,10 +698,10 @@ base's. The plan for the fast grade:
 * Framer port registers. The input budget counts from the mean clock arrival
   at the port registers. A framer input register clocked earlier than the
   mean loses that time from its 400 ps, which the clock check's port limit
-  (5% of the period, 40 ps) would not catch. The framer registers sit next to
-  the west clock port, where the tree is shallow, so we read their offsets
-  from the mean in the clock check and their slack in the sign-off port
-  budgets, and keep the slack at least 10 ps.
+  (5% of the period, 40 ps) would not catch. The clock check therefore prints
+  the signed offsets of each interface's port registers, and the sign-off
+  port budgets judge the slack, which we keep at least 10 ps. In run f002
+  the framer input registers sit 7.8 to 12.7 ps after the mean at SS.
 * Room for hold repair. The base placed 1,227 hold buffers after its tree,
   most of them on the ``mbus_in`` stage 1 inputs. The fast netlist keeps the
   bus stages and their 500 ps budgets, so we expect a similar count, and keep
