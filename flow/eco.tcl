@@ -276,7 +276,8 @@ proc scan_outputs {net} {
 
 # Pins on the chain past a register output: scan inputs, and buffers whose
 # outputs lead only to scan inputs and scan outputs. A buffer that also feeds
-# logic or another port stays with the register's function.
+# logic or another port stays with the register's function, and the scan
+# inputs behind it move alone. Repair shares such buffers at 800 ps.
 proc scan_followers {net} {
     set followers {}
     foreach iterm [$net getITerms] {
@@ -293,6 +294,8 @@ proc scan_followers {net} {
             set chain_ports [llength [scan_outputs $downstream]]
             if {$chain_loads == $loads && $chain_ports == $ports && $loads + $ports > 0} {
                 lappend followers $iterm
+            } else {
+                lappend followers {*}[scan_followers $downstream]
             }
         }
     }
