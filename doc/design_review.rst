@@ -13,8 +13,9 @@ The last column names the bench run or CI check that covers each row. Every
 row up to R14 is covered by a test that passes in CI. R5, R13 and R14, and
 the ECO part of R1 and R6, are covered by runs of the ECO revision's
 testbench, which CI runs on the patched RTL. R15, from a review of release
-1.0, and R16 and R17, from a review of the compact derivative's plan, need
-routed layouts and are covered outside CI.
+1.0, R16 and R17, from a review of the compact derivative's plan, and R18 to
+R20, from a review of release 1.1, need routed layouts and are covered
+outside CI, as are S1 to S3 from the review of the speed grade's plan.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,69 @@ routed layouts and are covered outside CI.
      - The estimate covers the region between the rows, and the report of run
        c001 is kept with its record.
      - ``make compact-region-usage``
+   * - R18
+     - Release 1.1: the plan stated no slew target for the clock trees. The
+       clock check's limits stood only in a comment, and the SS figure had
+       been derived from the TT one after the base measured 70.7 ps at SS.
+     - moderate
+     - The plan's section Clock trees derives 80 ps at SS from the setup
+       budget and 60 ps at FF from the hold budget, and holds TT to the FF
+       target. The limits were not raised, and every layout is within them
+       (base 70.7, compact 70.4, speed grade 70.8 ps at SS).
+     - ``make clock-report`` and its ``compact-`` and ``fast-`` forms, in
+       both modes at SS, TT and FF
+   * - R19
+     - Release 1.1: the README told the release history at length.
+     - minor
+     - The README keeps the design, the picture, what is closed and open
+       with the commit and run of its figures, the targets and how to build.
+       The release histories stay in their run records.
+     - reading the README
+   * - R20
+     - Release 1.1: the region report repeated the gcell report's database
+       and grid opening and walk, and the sign-off target had three
+       near-identical step loops.
+     - minor
+     - One gcell pass writes the gcell usage, the macro outlines and the
+       region report, with byte-identical output on the base and compact
+       routes. ``make signoff`` runs one loop over the steps of all four
+       layouts.
+     - ``make congestion-map``, ``make region-usage``, ``make signoff``
+   * - S1
+     - Speed grade: the plan's 800 ps figures came from the flow's timer
+       (-69.1 ps), not from sign-off. A tree that clocks a framer input
+       register 19 ps earlier passes a 30 ps port-register check and misses
+       the 400 ps input budget.
+     - serious
+     - The figures are restated from a sign-off timing run of the base
+       under the fast limits (-60.2 ps into the FIR lanes, +18.3 ps at the
+       framer inputs). The framer inputs are a closure target, the clock
+       check prints each interface's signed port-register offsets, and the
+       sign-off port budgets judge them.
+     - run f000, and the fast sign-off's port budgets
+   * - S2
+     - Speed grade: the IR estimate scaled only the clock.
+     - serious
+     - The grid was sized from an early power and IR run on the fast
+       netlist (f001: 57.5 mW, 2.03% on VDD at a table macro, the east zone
+       at 1.08%). The M7 straps went to half the pitch (1.32% on VDD).
+     - run f001, the grid trials of run f002, and the fast sign-off's ir
+       check
+   * - S3
+     - Speed grade: the die area alone does not hold the drop-in outline.
+     - serious
+     - The locked limits hold the die's width and height. The floorplan
+       check lists the die, every pin's layer and box and every macro's
+       place and orientation, and compares the speed grade's listing with
+       the base's. It was seen failing on a moved ``mbus_in[7]``.
+     - the fast sign-off's goals, ``make fast-check-floorplan``
+   * - S4, not adopted
+     - Speed grade: the ceiling of 100,000 cells is twice the estimate.
+     - minor
+     - The ceiling stays. The fast netlist has 45,535 synthesized cells
+       against the base's 44,218 (3% more, from the faster FIR and matrix
+       logic) and 51,300 placed.
+     - the fast sign-off's size check
    * - not adopted
      - Setting SKEW_TAPS to bring the cell count nearest the planned size was
        read as logic added to reach a size.

@@ -15,7 +15,9 @@ until the next transfer frame starts, so that both rails change on one
 symbol. Each revision is a hard macro of its own, and the top level
 instantiates one of them. A compact derivative of the base revision, laid
 out again at 65% utilization in a die of 17,210.5 um2, can take the base's
-place where the outline must be smaller.
+place where the outline must be smaller. A speed grade of the base
+revision runs ``mod_clk`` at 1.25 GHz in the base's die, pins and macro
+places (section Speed grade).
 
 Clocks
 ------
@@ -246,6 +248,103 @@ the compact derivative gives the exact positions. The port budgets and the
 clocks are those of the base, and the Liberty views of the compact
 derivative must be used to time it.
 
+Speed grade
+-----------
+
+The speed grade runs ``mod_clk`` at 800 ps (1.25 GHz). It is the base
+revision's RTL and function, synthesized and laid out again, and it drops
+into the base's place: the die (208.494 x 106.380 um), every pin with its
+layer and coordinates, and the macros' places and orientations are the
+base's, as are the supply pins on M8 and M9. Its LEF abstract differs from
+the base's only in the blockages over the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base
+     - Speed grade
+   * - ``mod_clk`` in function mode
+     - 888.8 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - Framer stream
+     - 2,250 Mbit/s, two bits per clock
+     - 2,500 Mbit/s, two bits per clock
+   * - DAC bus, per rail
+     - 4.5 GS/s, four samples per clock
+     - 5 GS/s, four samples per clock
+   * - Latency, buffer read to first I sample
+     - 12 clocks (10.7 ns)
+     - 12 clocks (9.6 ns)
+   * - Port budgets, ``bus_clk``, shift mode
+     - as in Ports and budgets
+     - the same, in ns
+   * - Power at SS on the workload at its own clock
+     - 51.2 mW (26.5 mW in the macros)
+     - 58.5 mW (29.4 mW in the macros)
+   * - Static IR drop at SS, VDD and VSS
+     - 1.84% and 1.81%
+     - 1.32% and 1.40%
+
+The macro power in the speed grade's figures is the specification's scaled
+by the clock: 1.34 mW for each table macro and 0.67 mW for the buffer. The
+drop leaves the top level 0.68% on VDD and 0.60% on VSS (4.3 mV and 3.8 mV at 0.63 V) of the 2% from the bumps to the block's
+pins. Inside the block the M7 straps sit at a 10.8 um pitch instead of
+21.6 um, so a top level that routes over the block sees twice as many M7
+supply straps. The M8 and M9 straps and pins are the base's.
+
+The function-mode SDC takes the period from the environment variable
+``MOD_PERIOD`` (800 for this grade), and the hand-off folder's stand-alone
+SDCs hold it written out. The speed grade must be timed with its own
+Liberty views, whose port timing moves with the faster logic and the new
+tree. The worst figures over each interface's pins, at the sharpest input
+slew and the smallest load in the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the Liberty views, against ``mod_clk`` or ``bus_clk`` at the pin
+     - Base SS
+     - Speed grade SS
+     - Base FF
+     - Speed grade FF
+   * - Framer inputs, setup
+     - 91.7 ps
+     - -21.6 ps
+     - 19.9 ps
+     - -28.6 ps
+   * - Framer inputs, hold
+     - 159.5 ps
+     - 165.7 ps
+     - 106.4 ps
+     - 108.1 ps
+   * - ``s_axis_tready``, clock to output
+     - 502.2 ps
+     - 393.8 ps
+     - 270.9 ps
+     - 218.5 ps
+   * - DAC bus, clock to output
+     - 419.0 ps
+     - 377.5 ps
+     - 224.4 ps
+     - 209.7 ps
+   * - ``mbus_in``, setup and hold
+     - 12.9 ps, 94.3 ps
+     - -7.1 ps, 92.8 ps
+     - -9.2 ps, 63.5 ps
+     - -20.2 ps, 65.5 ps
+   * - ``mbus_out``, clock to output
+     - 295.8 ps
+     - 297.5 ps
+     - 153.3 ps
+     - 155.2 ps
+
+The views count from the clock at the pin, while the budgets count from the
+mean clock arrival at the port registers, which in run f002 comes 238.7 ps
+later at SS and 139.8 ps later at FF. Counted from that arrival, the framer
+inputs meet hold with the budget's minimum delay of 0 ps, as the sign-off
+port budgets show.
+
 Test
 ----
 
@@ -365,8 +464,10 @@ Handed-over views
 -----------------
 
 ``make handoff`` writes the views of each layout from its routed database
-into a folder of its own, ``build/handoff/base``, ``build/handoff/eco`` and
-``build/handoff/compact``.
+into a folder of its own, ``build/handoff/base``, ``build/handoff/eco``,
+``build/handoff/compact`` and ``build/handoff/fast``. The speed grade's
+manifest also states its ``mod_clk`` period, which its stand-alone SDCs
+are checked to hold.
 
 .. list-table::
    :header-rows: 1

@@ -93,9 +93,23 @@ Own checks
      - Seen to fail on
    * - ``make check-floorplan``
      - utilization, aspect, keep-outs, pin sides, bus pins at one x, macro
-       orientation, ten chains, routing layers
+       orientation, ten chains, routing layers. For the speed grade, the die,
+       every pin's layer and box and every macro's place and orientation
+       equal to the base's listing
      - a DEF with one table macro flipped, and one with ``mbus_out[5]`` moved
-       off its edge
+       off its edge. For the comparison, a base listing with ``mbus_in[7]``
+       moved by 216 database units (run f002), and the compact database
+       against the base's listing
+   * - ``make clock-report``
+     - slew at every clock-tree pin within 80 ps at SS and 60 ps at TT and
+       FF, port registers within 5% of the period or 30 ps of the mean, at
+       SS, FF and TT in both modes. It also prints each interface's port
+       register offsets, signed
+     - a 30 ps slew limit, given as ``CLOCK_SLEW_LIMIT``
+   * - ``make handoff``
+     - every written SDC stands alone, gives each port delay its reference
+       pin and, for the speed grade, clocks ``mod_clk`` at 800 ps
+     - a hand-off folder checked against a period of 888.8 ps
    * - ``make scan-shift``
      - 256 bits through each of the ten chains of the layout's netlist, lengths
        and inversions traced from the netlist

@@ -27,3 +27,8 @@ e002,6ff5532 ECO patch and stage on the c002 compact database in a scratch folde
 c003,449c3ff make compact-sign-off-run --record (the c002 layout rebuilt byte-identical),signoff,40.6,0,274.3,7.4,0,0,7378.8,50463,6.5,compact; SIGNOFF PASS with the figures recorded into runs/signoff.csv by the sign-off command
 s007,9db8c89 make signoff --release from a clean clone with an empty HOME (three layouts),signoff,28.6,0,280.2,5.8,0,0,7387.1,50318,2.8,stopped after the base passed with release bars; base figures only
 s008,da03635 make signoff --release from a clean clone with an empty HOME (three layouts),signoff,22.9,0,274.3,5.8,0,0,7378.8,50463,6.5,release 1.1: SIGNOFF PASS base ECO and compact with release bars; record 19/19 20/20 19/19; 19 own steps passed; 72 min 34 s; setup base +28.6 compact +40.6 ps
+f000,76d65ed base layout (release 1.1) under the fast limits; sign-off timing group only,signoff,-60.2,-8982,,5.8,0,,7387.1,50318,2.8,restated 800 ps figures: FIR lanes -60.2; framer inputs +18.3; s_axis_tready +74.6; DAC +196.8 ps; 414 failing endpoints
+f001,7473ce9 fast netlist with the base's layout settings (MOD_PERIOD 800),route,26.0,0,,3.5,0,,,51586,8.5,early power and IR run: 57.5 mW; IR 2.03% VDD 1.99% VSS at table macro u_shape_i.u_w0b1; sign-off timing passed; flow +19.0 setup +6.9 hold
+f002,47afc92 fast layout with M7 straps at 10.8 um (trial in scratch then make fast-layout byte-identical),signoff,34.5,0,280.5,4.6,0,0,7475.9,51300,15.6,whole sign-off: all checks passed but record (no rows yet); IR 1.32% VDD 1.40% VSS; 58.5 mW; a 7.2 um trial gave 1.13%/1.17% and 25.3% SLVT
+f003,b9afbb7 sign-off of the f002 layout with --only bench size placement routing power slack constrained exceptions --record,signoff,34.5,0,280.5,4.6,0,0,7475.9,51300,15.6,figures of anatase_mod_fast written into runs/signoff.csv by the sign-off command
+e003,b9afbb7 ECO patch (patched RTL synthesized at 800 ps) and ECO stage on the f002 database in a scratch folder,eco,25.8,0,236.9,6.3,0,0,,51350,15.6,trial only; first try failed (no chain past a register whose scan input sat behind a shared repair buffer); after the ECO stage fix 64 added 14 removed 0 router violations; scan shift and equivalence passed; flow figures; not signed off
