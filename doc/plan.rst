@@ -147,15 +147,18 @@ clock-report`` checks on every layout in both modes.
      - Derivation
    * - SS
      - 80 ps
-     - Setup. Clock-to-QN plus setup of the LVT scan flop (SDFHx1) grows by
-       5.0 ps from a 20 ps clock edge to an 80 ps one (96.7 to 101.7 ps), and
-       by 5.3 ps for RVT. We give it at most 5 ps of the cycle. At 800 ps that
-       is also 10% of the period.
+     - Setup. Clock-to-QN plus setup of the scan flop (SDFHx1) is 5.3 ps
+       above its best figure at an 80 ps clock edge: 132.2 and 137.5 ps for
+       RVT, which most flops are, and 96.7 and 101.7 ps for LVT. We give it
+       at most 5 ps of the cycle. At 800 ps that is also 10% of the period.
    * - FF
      - 60 ps
-     - Hold. A capture flop whose clock edge slows from 20 to 60 ps needs
-       2.0 ps more hold (LVT, 5.6 to 7.6 ps), while a launch flop on a sharp
-       edge gains nothing. We give it 2 ps of the 8 ps hold uncertainty.
+     - Hold. With launch and capture on edges of equal slew, clock-to-QN
+       minus hold of the RVT scan flop is 45.6 ps at 20 ps, 44.9 ps at 60 ps
+       and 44.2 ps at 80 ps. We allow it to lose under 1 ps of the 8 ps hold
+       uncertainty. A capture flop on a slower edge than its launch flop
+       pays more (7.4 ps for RVT from 20 to 60 ps), which the tree's leaf
+       sizing keeps apart.
    * - TT
      - 60 ps
      - No timing is signed off at TT. Its slews lie between those at SS and
@@ -625,13 +628,15 @@ XOR, XNOR, MAJ and AO cells, mostly RVT, and its launch clock arrives
 Path budget
 ~~~~~~~~~~~
 
-At SS a cycle of 800 ps leaves 773 ps after the setup uncertainty. The LVT
-scan flop takes about 100 ps of it (clock-to-QN 77.5 ps and setup 23.0 ps at
-a 40 ps clock edge). We keep 20 ps for skew between launch and capture and
-15 ps for the 5% derates on the part of the tree that the two do not share.
-A register-to-register path may therefore hold about 640 ps of derated
-logic and wire, or about 610 ps before the derate. The base's worst FIR path
-must lose about 130 ps of the 767 ps it has.
+At SS a cycle of 800 ps leaves 773 ps after the setup uncertainty. The scan
+flop takes about 130 ps of it (RVT SDFHx1, as the scan swap places it:
+clock-to-QN 105.6 ps and setup 26.6 ps at a 40 ps clock edge), or about
+100 ps where repair moves it to LVT. We keep 20 ps for skew between launch
+and capture and 15 ps for the 5% derates on the part of the tree that the
+two do not share. A register-to-register path may therefore hold about
+610 ps of derated logic and wire, or about 580 ps before the derate. The
+base's worst FIR path, with 767 ps of logic, must lose about 190 ps, or
+less where its flops are LVT.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +645,7 @@ must lose about 130 ps of the 767 ps it has.
      - Budget at 800 ps
      - How it is met
    * - Skew FIR stages, gain-phase matrix
-     - 610 ps of logic and wire, slack at least 10 ps in the flow after
+     - 580 ps of logic and wire, slack at least 10 ps in the flow after
        routing
      - synthesis at 800 ps, with LVT taking the carry-save trees and
        final adders; the placement repair keeps 80 ps for the tree and
@@ -695,6 +700,9 @@ base's. The plan for the fast grade:
   path does not recur. We take the skew that the tree builder leaves, and use
   no further useful skew unless a routed run shows a stage-to-stage
   imbalance. The hold that any skew costs is repaired at FF after the tree.
+  In run f002 the worst FIR path still launched 54.1 ps after its capture
+  with the derates, and met with 27.9 ps in the flow, because its logic and
+  clock-to-QN came to 665 ps against the base's 767 ps of logic alone.
 * Framer port registers. The input budget counts from the mean clock arrival
   at the port registers. A framer input register clocked earlier than the
   mean loses that time from its 400 ps, which the clock check's port limit
