@@ -619,8 +619,9 @@ on sign-off's own extraction. The figures equal the sign-off command's.
      - +196.8 ps
      - 0
 
-Sign-off counts 414 failing endpoints in all (TNS -8.98 ns), all on
-``mod_clk``, and hold at FF stays at +5.8 ps. The worst path
+The classes share endpoints, so their counts overlap. Sign-off counts 414
+failing endpoints in all (TNS -8.98 ns), all on ``mod_clk``, and hold at FF
+stays at +5.8 ps. The worst path
 (``u_align.q_out[17]`` to ``u_skew.g_lane[1].held[0][3]``) holds 767 ps of
 XOR, XNOR, MAJ and AO cells, mostly RVT, and its launch clock arrives
 55.9 ps after its capture clock in the flow's timer.

@@ -32,3 +32,4 @@ f001,7473ce9 fast netlist with the base's layout settings (MOD_PERIOD 800),route
 f002,47afc92 fast layout with M7 straps at 10.8 um (trial in scratch then make fast-layout byte-identical),signoff,34.5,0,280.5,4.6,0,0,7475.9,51300,15.6,whole sign-off: all checks passed but record (no rows yet); IR 1.32% VDD 1.40% VSS; 58.5 mW; a 7.2 um trial gave 1.13%/1.17% and 25.3% SLVT
 f003,b9afbb7 sign-off of the f002 layout with --only bench size placement routing power slack constrained exceptions --record,signoff,34.5,0,280.5,4.6,0,0,7475.9,51300,15.6,figures of anatase_mod_fast written into runs/signoff.csv by the sign-off command
 e003,b9afbb7 ECO patch (patched RTL synthesized at 800 ps) and ECO stage on the f002 database in a scratch folder,eco,25.8,0,236.9,6.3,0,0,,51350,15.6,trial only; first try failed (no chain past a register whose scan input sat behind a shared repair buffer); after the ECO stage fix 64 added 14 removed 0 router violations; scan shift and equivalence passed; flow figures; not signed off
+s009,65a8ad7 make signoff --release from a clean clone with an empty HOME (four layouts),signoff,22.9,0,274.3,4.6,0,0,7475.9,51300,15.6,release 1.2: SIGNOFF PASS base ECO compact and speed grade with release bars; record 19/19 20/20 19/19 19/19; 25 own steps passed; 85 min 41 s; setup base +28.6 compact +40.6 fast +34.5 ps
