@@ -146,14 +146,24 @@ set inputs [lmap port [all_inputs] {
     if {$name in $clock_ports || $name in $async_inputs || $name eq $scan_enable} continue
     set port
 }]
-set port_registers [dict create]
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
-        dict set port_registers [get_full_name $clock_pin] 1
+proc port_register_clocks {ports direction} {
+    set names {}
+    if {$direction eq "in"} {
+        foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+            foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+                lappend names [get_full_name $clock_pin]
+            }
+        }
+    } else {
+        foreach pin [get_fanin -to $ports -startpoints_only -flat] {
+            if {[get_property $pin is_register_clock]} { lappend names [get_full_name $pin] }
+        }
     }
+    lsort -unique $names
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[get_property $pin is_register_clock]} { dict set port_registers [get_full_name $pin] 1 }
+set port_registers [dict create]
+foreach pin [concat [port_register_clocks $inputs in] [port_register_clocks [all_outputs] out]] {
+    dict set port_registers $pin 1
 }
 if {![dict size $port_registers]} { fail "no port registers found" }
 
@@ -220,21 +230,9 @@ puts ""
 puts [format "%-15s %9s %-8s %s" interface registers clock "offset from the mean, ps"]
 dict for {group entry} $port_groups {
     lassign $entry direction patterns
-    set ports [get_ports $patterns]
-    if {$direction eq "in"} {
-        set clock_pins {}
-        foreach pin [get_fanout -from $ports -endpoints_only -flat] {
-            lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
-        }
-    } else {
-        set clock_pins [lmap pin [get_fanin -to $ports -startpoints_only -flat] {
-            if {![get_property $pin is_register_clock]} continue
-            set pin
-        }]
-    }
     set offsets {}
     set group_clock ""
-    foreach pin [lsort -unique [lmap pin $clock_pins { get_full_name $pin }]] {
+    foreach pin [port_register_clocks [get_ports $patterns] $direction] {
         foreach clock [dict keys $sinks] {
             if {![dict exists $sinks $clock $pin]} continue
             lappend offsets [expr {[lindex [dict get $sinks $clock $pin] 0] - [dict get $means $clock]}]

@@ -130,9 +130,8 @@ foreach inst [$block getInsts] {
 close $out
 
 # USAGE BY REGION
-set out [open $region_file w]
-puts $out "Global route usage by region, [file tail $design], percent of tracks"
-puts $out [format "%-26s %11s %11s   %s" region horizontal vertical $layer_names]
+set report [list "Global route usage by region, [file tail $design], percent of tracks" \
+    [format "%-26s %11s %11s   %s" region horizontal vertical $layer_names]]
 foreach name $names {
     set line [format "%-26s" $name]
     foreach key {horizontal vertical} {
@@ -144,11 +143,11 @@ foreach name $names {
         set total $capacity($name,$layer)
         append line [format " %3.0f" [expr {$total ? 100.0 * $used($name,$layer) / $total : 0}]]
     }
-    puts $out $line
+    lappend report $line
 }
+set out [open $region_file w]
+puts $out [join $report \n]
 close $out
 
 puts "gcells: [expr {[llength $x_lines] - 1}] x [expr {[llength $y_lines] - 1}] from [file tail $design]"
-set handle [open $region_file]
-puts [read $handle]
-close $handle
+puts [join $report \n]
