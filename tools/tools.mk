@@ -21,8 +21,9 @@ SYNTH_LOG := $(SYNTH_DIR)/synth.log
 # A speed grade synthesizes in its own folder with MOD_PERIOD (ps) set, which
 # the function-mode SDC reads.
 SYNTH_STAMP := $(subst /,_,$(SYNTH_DIR))
+SYNTH_VALUES = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(SYNTH_VT)" THREADS=$(THREADS)
 STAMP_FILES_$(SYNTH_STAMP) = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-STAMP_VALUES_$(SYNTH_STAMP) = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(SYNTH_VT)" THREADS=$(THREADS) $(if $(MOD_PERIOD),MOD_PERIOD=$(MOD_PERIOD))
+STAMP_VALUES_$(SYNTH_STAMP) = $(SYNTH_VALUES) $(if $(MOD_PERIOD),MOD_PERIOD=$(MOD_PERIOD))
 
 $(SYNTH_NETLIST): $(STAMPS)/$(SYNTH_STAMP).sha
 	rm -rf $(SYNTH_STAGES) $(SYNTH_NETLIST)
@@ -37,7 +38,8 @@ $(SYNTH_NETLIST): $(STAMPS)/$(SYNTH_STAMP).sha
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/anatase_mod.v
 STAMP_FILES_eco_synth = $(addprefix $(ECO_SRC)/,design.json $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
-STAMP_VALUES_eco_synth = $(STAMP_VALUES_$(SYNTH_STAMP))
+# The ECO copy is always synthesized at the base's period.
+STAMP_VALUES_eco_synth = $(SYNTH_VALUES)
 
 $(STAMPS)/eco_synth.sha: $(ECO_DESIGN)
 
