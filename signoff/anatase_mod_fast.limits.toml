@@ -87,3 +87,7 @@ max = 208.50
 figure = "die_height_um"
 min = 106.37
 max = 106.39
+
+[[goal]]
+figure = "power_mw"
+max = 56.85
