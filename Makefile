@@ -62,6 +62,7 @@ include flow/compact.mk
 include flow/fast.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)

@@ -15,7 +15,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) LAYOUT_DIR=$(COM
 # compact-place or compact-global-route
 COMPACT_TARGETS := floorplan pdn global-place scan-chains place place-report picture cts global-route detail-route \
 	final gds clock-report final-picture congestion-map region-usage check-floorplan early eq scan-shift xcheck \
-	slvt-share sign-off-run views
+	slvt-share sign-off-run views power-report
 COMPACT_RULES := $(addprefix compact-,$(COMPACT_TARGETS))
 
 .PHONY: $(COMPACT_RULES) compact-layout compact-handoff

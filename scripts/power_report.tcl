@@ -1,0 +1,208 @@
+# POWER ESTIMATE BY CLASS
+# Power of one layout stage on the bench workload at SS, from the layout's own
+# timer: the stage's database with placement, global-route or extracted
+# parasitics, the function-mode SDC, and the activity of every net that the
+# synthesized netlist carries, counted by simulating that netlist over the
+# workload's steady window (scripts/power_activity). Nets that layout added
+# (buffers, the clock tree) take the activity that the timer propagates from
+# their drivers. The classes are those of the sign-off power check's
+# per-instance table read by cell type and instance name. It is an estimate for
+# judging a run before sign-off: each run record puts its total beside the
+# sign-off figure of the same layout.
+#
+# Environment: POWER_DB (database), POWER_PARASITICS (placement,
+# global_routing or a SPEF file), POWER_ACTIVITY (net activity table),
+# POWER_LIMITS (limits file with the stated macro power), POWER_REPORT (output).
+source [file join [file dirname [info script]] .. flow config.tcl]
+source $root/flow/common.tcl
+set_thread_count $threads
+
+foreach name {POWER_DB POWER_PARASITICS POWER_ACTIVITY POWER_LIMITS POWER_REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+foreach name {POWER_DB POWER_ACTIVITY POWER_LIMITS} {
+    if {![file isfile $::env($name)]} { fail "$name: no file $::env($name)" }
+}
+
+# DESIGN AT SS
+read_libraries
+read_db $::env(POWER_DB)
+set block [ord::get_db_block]
+set has_tree 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { set has_tree 1; break }
+}
+set ::clock_tree_built $has_tree
+read_constraints func
+if {$has_tree} { set_propagated_clock [all_clocks] }
+set parasitics $::env(POWER_PARASITICS)
+switch -- $parasitics {
+    placement { source $rc_script; set_wire_rc -clock -layer M5; estimate_parasitics -placement }
+    global_routing {
+        source $rc_script
+        set_wire_rc -clock -layer M5
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+        global_route
+        estimate_parasitics -global_routing
+    }
+    default {
+        if {![file isfile $parasitics]} { fail "POWER_PARASITICS: no file $parasitics" }
+        read_spef $parasitics
+    }
+}
+
+# STATED MACRO POWER
+# The limits file adds a figure to each macro instance (macro_mw.MASTER = mW).
+set stated [dict create]
+set limits [open $::env(POWER_LIMITS)]
+foreach line [split [read $limits] \n] {
+    if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*([0-9.eE+-]+)} $line -> master value]} { dict set stated $master $value }
+}
+close $limits
+foreach master [list $table_macro $buffer_macro] {
+    if {![dict exists $stated $master]} { fail "the limits file states no power for $master" }
+}
+
+# ACTIVITY
+# One line a net: name, transitions per ns, share of time at 1. The driver pin
+# of each net of that name in this database takes them; the timer carries them
+# to the loads.
+set_cmd_units -time ns
+set table [open $::env(POWER_ACTIVITY)]
+set annotated 0
+set absent 0
+set clock_nets 0
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] name density duty
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { incr absent; continue }
+    set ports [$net getBTerms]
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    } elseif {[llength $ports]} {
+        set pin [get_ports -quiet [[lindex $ports 0] getName]]
+    } else {
+        continue
+    }
+    if {$pin eq ""} { fail "net $name: its driver is unknown to the timer" }
+    set_power_activity -pins $pin -density $density -duty $duty
+    incr annotated
+}
+close $table
+if {$annotated == 0} { fail "no net of the activity table is in the database" }
+
+# Where each connected cell pin's activity came from: the table (user), the
+# timer's propagation, a clock, a constant or the timer's default.
+set origins [dict create]
+set pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        incr pins
+        dict incr origins [lindex [get_property $pin activity] 2]
+    }
+}
+
+# CLASSES
+# Each instance joins one class by its master and name.
+proc power_class {inst} {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} { return macros }
+    if {[is_flop $inst]} { return registers }
+    if {[is_clock_gate $inst] || [regexp {^(clkbuf|clkload|macro_clock_buffer)} $name]} { return "clock tree" }
+    if {[regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire)} $name]} { return "repair buffers" }
+    if {[regexp {^hold} $name]} { return "hold buffers" }
+    if {[regexp {^(input|output)[0-9]} $name]} { return "port buffers" }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [string match PHY_* $name] || [string match TAP_* $name]} { return fill }
+    return logic
+}
+
+set units [cells_by_unit]
+set unit_of [dict create]
+dict for {unit insts} $units {
+    foreach inst $insts { dict set unit_of [$inst getId] $unit }
+}
+
+set scene [sta::cmd_scene]
+set totals [dict create]
+proc add {key values} {
+    global totals
+    if {![dict exists $totals $key]} { dict set totals $key {0 0.0 0.0 0.0} }
+    lassign [dict get $totals $key] count internal switching leakage
+    lassign $values i s l
+    dict set totals $key [list [incr count] [expr {$internal + $i}] [expr {$switching + $s}] [expr {$leakage + $l}]]
+}
+set macro_stated 0.0
+foreach inst [$block getInsts] {
+    set class [power_class $inst]
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} { fail "[$inst getName] is unknown to the timer" }
+    lassign [sta::instance_power $cell $scene] internal switching leakage
+    set values [list [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+    add "class $class" $values
+    if {$class eq "macros"} {
+        set extra [dict get $stated [[$inst getMaster] getName]]
+        set macro_stated [expr {$macro_stated + $extra}]
+        continue
+    }
+    if {$class eq "fill"} continue
+    if {$class eq "logic"} {
+        set unit "to ports"
+        if {[dict exists $unit_of [$inst getId]]} { set unit [dict get $unit_of [$inst getId]] }
+        add "unit $unit" $values
+    }
+    set master [[$inst getMaster] getName]
+    set vt RVT
+    if {[string match *_SL $master]} { set vt SLVT } elseif {[string match *_L $master]} { set vt LVT }
+    add "vt $vt" $values
+}
+
+# REPORT
+set report [open $::env(POWER_REPORT) w]
+proc line {text} {
+    puts $text
+    puts $::report $text
+}
+proc row {label key} {
+    global totals
+    if {![dict exists $totals $key]} { set values {0 0.0 0.0 0.0} } else { set values [dict get $totals $key] }
+    lassign $values count internal switching leakage
+    line [format "%-26s %7d %9.3f %9.3f %9.3f %9.3f" $label $count $internal $switching $leakage \
+        [expr {$internal + $switching + $leakage}]]
+    expr {$internal + $switching + $leakage}
+}
+set header [format "%-26s %7s %9s %9s %9s %9s" class cells internal switching leakage "total mW"]
+line "Power estimate on the workload at SS: [file tail $::env(POWER_DB)], parasitics $parasitics"
+line "activity: $annotated nets annotated, $absent nets of the table not in the database"
+set shares {}
+dict for {origin count} $origins { lappend shares [format "%s %.1f%%" $origin [expr {100.0 * $count / $pins}]] }
+line "cell pins ($pins) by the origin of their activity: [join $shares {, }]"
+line ""
+line $header
+set total 0.0
+foreach class {macros registers "clock tree" logic "repair buffers" "port buffers" "hold buffers" fill} {
+    set value [row $class "class $class"]
+    set total [expr {$total + $value}]
+    if {$class eq "macros"} {
+        line [format "%-26s %7s %9s %9s %9s %9.3f" "  stated macro power" "" "" "" "" $macro_stated]
+        set total [expr {$total + $macro_stated}]
+    }
+}
+line [format "%-26s %7s %9s %9s %9s %9.3f" total "" "" "" "" $total]
+line ""
+line "Logic by unit (the unit of the first register or macro that a cell drives)"
+line $header
+foreach key [lsort [dict keys $totals "unit *"]] { row [string range $key 5 end] $key }
+line ""
+line "Cells outside the macros and fill by threshold voltage"
+line $header
+foreach vt {RVT LVT SLVT} { row $vt "vt $vt" }
+line ""
+line [format "POWER ESTIMATE %.3f mW" $total]
+close $report
