@@ -53,6 +53,8 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha
 # LAYOUT
 # The layout stages in flow/layout.mk run their scripts as $(PNR) SCRIPT.
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+# laypnr's own options, which the layout scripts ask for by purpose
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # SIMULATOR
 # Every test of the testbench, in four states
