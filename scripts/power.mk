@@ -6,7 +6,10 @@
 # stated macro power is the configuration's limits file's.
 POWER_STAGE ?= final
 POWER_PERIOD_NS ?= $(if $(MOD_PERIOD),$(shell python3 -c 'print($(MOD_PERIOD) / 1000)'),0.8888)
-POWER_ACTIVITY = $(SYNTH_DIR)/activity.tsv
+# A layout whose net names are not its synthesis's (the ECO revision, a patch
+# on the base's routed netlist) names its own netlist and table.
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+POWER_ACTIVITY ?= $(SYNTH_DIR)/activity.tsv
 POWER_LIMITS = $(shell sed -n 's/^include *= *"\(.*\)"/\1/p' $(CONFIG))
 power_db_place := 3_3_place.odb
 power_db_cts := 4_cts.odb
@@ -18,9 +21,18 @@ power_parasitics_global-route := global_routing
 power_parasitics_final = $(LAYOUT_DIR)/6_final.spef
 POWER_REPORT = $(LAYOUT_DIR)/reports/power_$(POWER_STAGE).rpt
 
-$(POWER_ACTIVITY): $(SYNTH_NETLIST) $(CELL_MODELS) $(MODEL_FILES) $(BENCH_FILES) scripts/power_activity
-	scripts/power_activity $(SYNTH_NETLIST) --cells $(CELL_MODELS) --models $(MODEL_FILES) \
-		--testbench $(BENCH_FILES) --period $(POWER_PERIOD_NS) --work $(SYNTH_DIR)/activity \
+# The table hangs on a stamp of its inputs' contents. The cell models are
+# written from the kit's Liberty in each configuration's own checks folder, so
+# the stamp takes their sources, and a derivative that shares the netlist and
+# the period shares the table.
+POWER_STAMP = activity_$(subst /,_,$(POWER_ACTIVITY))
+STAMP_FILES_$(POWER_STAMP) = $(POWER_NETLIST) $(CELL_LIBERTY) $(GATE_MODEL) scripts/checks.mk $(MODEL_FILES) \
+	$(BENCH_FILES) scripts/power_activity
+STAMP_VALUES_$(POWER_STAMP) = POWER_PERIOD_NS=$(POWER_PERIOD_NS)
+
+$(POWER_ACTIVITY): $(STAMPS)/$(POWER_STAMP).sha | $(CELL_MODELS)
+	scripts/power_activity $(POWER_NETLIST) --cells $(CELL_MODELS) --models $(MODEL_FILES) \
+		--testbench $(BENCH_FILES) --period $(POWER_PERIOD_NS) --work $(basename $@) \
 		--threads $(THREADS) --out $@
 
 .PHONY: power-report
@@ -33,8 +45,10 @@ power-report: $(POWER_ACTIVITY) $(LAYOUT_DIR)/$(power_db_$(POWER_STAGE)) scripts
 		|| { tail -n 30 $(LAYOUT_LOGS)/power_$(POWER_STAGE).log; exit 1; }
 	@cat $(POWER_REPORT)
 
-# The ECO revision's activity comes from its own synthesis and testbench.
+# The ECO revision is the base's routed netlist with a patch, whose anonymous
+# net names are not those of the patched RTL's synthesis: its activity comes
+# from its own routed netlist in its own testbench.
 .PHONY: eco-power-report
-eco-power-report: eco-route $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
-	$(ECO_MAKE) -o $(ECO_SYNTH_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv \
-		CHECKS_DIR=$(ECO_DIR)/checks CONFIG=$(ECO_CONFIG) power-report
+eco-power-report: eco-route $(ECO_DESIGN)
+	$(ECO_MAKE) POWER_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v POWER_ACTIVITY=$(ECO_LAYOUT_DIR)/activity.tsv \
+		BENCH_FILES=$(ECO_SRC)/tb/anatase_mod_tb.sv CHECKS_DIR=$(ECO_DIR)/checks CONFIG=$(ECO_CONFIG) power-report
