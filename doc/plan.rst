@@ -146,11 +146,15 @@ clock-report`` checks on every layout in both modes.
      - Target
      - Derivation
    * - SS
-     - 80 ps
-     - Setup. Clock-to-QN plus setup of the scan flop (SDFHx1) is 5.3 ps
-       above its best figure at an 80 ps clock edge: 132.2 and 137.5 ps for
-       RVT, which most flops are, and 96.7 and 101.7 ps for LVT. We give it
-       at most 5 ps of the cycle. At 800 ps that is also 10% of the period.
+     - 77 ps
+     - Setup. The allowance is 5 ps of the cycle for the clock edge. The
+       RVT scan flop (SDFHx1), which most flops are, takes 132.2 ps of
+       clock-to-QN plus setup at a 40 ps clock edge, its best, and 137.5 ps
+       at 80 ps, 5.3 ps more; the timer interpolates linearly between the
+       Liberty table's points at 40 and 80 ps, so the flop loses 5 ps at
+       77.7 ps and 4.9 ps at 77 ps. The LVT flop loses less (96.7 and
+       101.7 ps, 5.0 ps at 80 ps). The target is 77 ps, 9.6% of the speed
+       grade's 800 ps period.
    * - FF
      - 60 ps
      - Hold. With launch and capture on edges of equal slew, clock-to-QN
@@ -166,8 +170,11 @@ clock-report`` checks on every layout in both modes.
        typical view for setup and hold estimates alike.
 
 The tree builder sizes the tree for 45 ps at the register clock pins at SS.
-That leaves 35 ps for the routed wires and for the table gates, whose nets are
-the longest in the tree. The worst ``mod_clk`` pin of each layout, from the
+That leaves 32 ps for the routed wires and for the table gates, whose nets are
+the longest in the tree. Release 1.2 and earlier checked the SS figure against
+80 ps, derived from an allowance that the flop's own figure exceeded (5.3 ps
+against 5 ps); the target was lowered to 77 ps, and every layout below was
+under it already. The worst ``mod_clk`` pin of each layout, from the
 clock check (base, ECO and compact from release run s008, the speed grade
 from run f002):
 
@@ -195,7 +202,10 @@ The worst pin is a table gate's input or output in every case. ``bus_clk``
 stays under 40 ps at every corner.
 
 Repair follows the tree with the SDC read again, setup at SS and hold at FF
-with both corners loaded. Most hold buffers land on the ``mbus_in`` stage 1
+with both corners loaded. Hold is repaired to a margin of 5 ps: on release
+1.2's speed grade, sign-off read hold at FF 2.4 ps below the flow's final
+timing (4.6 ps on ``bus_clk`` against 7.0 ps), and the margin covers that
+difference with room to spare. Most hold buffers land on the ``mbus_in`` stage 1
 inputs, where the 500 ps input budget with the 5% derate leaves each bit about
 20 ps short at FF (run r002).
 
@@ -717,7 +727,7 @@ base's. The plan for the fast grade:
   the repair's limit of 20% more cells. The channels keep their room for the
   macro inputs.
 * Slew. The tree is built to the targets of the base's section Clock trees
-  (80 ps at SS, 60 ps at TT and FF), which the period of 800 ps sets.
+  (77 ps at SS, 60 ps at TT and FF), which the period of 800 ps sets.
 
 Power grid
 ~~~~~~~~~~
@@ -770,3 +780,236 @@ tracks. Two trials on the same netlist:
 The 10.8 um pitch leaves about 0.6% of margin on each rail, which covers the
 estimate's uncertainty in the macros' power. The finer pitch gains little more
 for another 33% of M7 under straps, so it is not taken.
+
+Power
+-----
+
+The speed grade must cost no more energy per bit than the base. The base
+draws 51.18 mW on the bench workload at SS at 2,250.2 Mbit/s (22.74 pJ per
+bit), so the grade may draw 56.85 mW at 2,500 Mbit/s, which the fast limits
+hold as a goal on ``power_mw``. Release 1.2's grade drew 58.49 mW.
+
+Estimate
+~~~~~~~~
+
+Sign-off's power check needs a routed layout, so runs are judged earlier with
+an estimate of our own in the layout's timer (``make power-report``, with
+``POWER_STAGE`` = place, cts, global-route or final, and the ``fast-``,
+``compact-`` and ``eco-`` forms):
+
+* Activity. ``scripts/power_activity`` simulates the configuration's
+  synthesized netlist in the testbench's workload test at the configuration's
+  period, and counts each net's transitions over the test's steady window
+  (the window that sign-off uses). The table sets the activity of each net's
+  driver in the stage's database. The nets that layout adds (port, repair and
+  hold buffers, the clock tree) take the activity that the timer propagates
+  from their drivers. The ECO revision is a patch on the base's routed
+  netlist, whose anonymous net names are not those of the patched RTL's
+  synthesis, so its table comes from its own routed netlist.
+* Power. ``scripts/power_report.tcl`` prices every instance at SS with the
+  stage's parasitics (placement or global-route estimates, or the final
+  SPEF), adds the stated macro power of the limits file, and sums by class:
+  macros, registers, clock tree (clock buffers and gates), logic from
+  synthesis by unit (the unit of the first register or macro that a cell
+  drives), repair buffers (``rebuffer*``, ``split*``), port buffers, hold
+  buffers, and by internal, switching and leakage power and by threshold
+  voltage outside the macros.
+* Calibration. On release 1.2's final layouts the estimate reads 51.52 mW
+  for the base (sign-off 51.18), 51.53 mW for the ECO revision (sign-off
+  51.22), 52.05 mW for the compact derivative (sign-off 51.72) and 58.84 mW
+  for the speed grade (sign-off 58.49): 0.31 to 0.35 mW high, and within
+  0.16 mW of the sign-off table in every class of the base and the speed
+  grade. Each run record puts the estimate beside the sign-off figure of the
+  same layout.
+
+Breakdown of the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Estimates on the final layouts at SS, in mW (base, ECO and compact from the
+release 1.2 layouts, rebuilt byte-identical; the speed grade of release 1.2
+from run f002 and the recovered one from run w008):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - ECO revision
+     - Compact
+     - Fast, release 1.2
+     - Fast, recovered
+   * - Macros (Liberty and stated)
+     - 26.54
+     - 26.54
+     - 26.54
+     - 29.42
+     - 29.42
+   * - Registers (5,896)
+     - 9.57
+     - 9.59
+     - 9.66
+     - 10.66
+     - 10.43
+   * - Clock buffers and gates
+     - 3.10
+     - 3.10
+     - 3.07
+     - 3.37
+     - 3.38
+   * - Logic from synthesis
+     - 9.75
+     - 9.75
+     - 10.08
+     - 12.35
+     - 10.99
+   * - Repair buffers
+     - 1.21
+     - 1.21
+     - 1.31
+     - 1.74
+     - 1.35
+   * - Port buffers
+     - 0.95
+     - 0.95
+     - 0.96
+     - 0.94
+     - 0.95
+   * - Hold buffers
+     - 0.39
+     - 0.39
+     - 0.43
+     - 0.35
+     - 0.36
+   * - Total
+     - 51.52
+     - 51.53
+     - 52.05
+     - 58.84
+     - 56.88
+   * - Internal, switching, leakage (without the stated macro power)
+     - 29.69, 10.19, 1.44
+     - 29.69, 10.20, 1.44
+     - 29.97, 10.27, 1.61
+     - 33.95, 11.46, 2.04
+     - 32.88, 11.13, 1.48
+   * - SLVT cells, their leakage
+     - 1,422, 0.14
+     - 1,422, 0.14
+     - 3,294, 0.31
+     - 8,009, 0.71
+     - 1,051, 0.13
+
+The logic of the skew FIR (``u_skew``, 21,500 cells) and of the gain-phase
+matrix (``u_iqcomp``, 11,800) takes 8.4 mW of the base's 9.75 mW and 10.4 of
+release 1.2's 12.35 mW. Macros, registers, clock tree, port and hold buffers
+scale with the clock alone: scaled from 888.8 to 800 ps, the base's would be
+29.49, 10.63, 3.44, 1.05 and 0.43 mW.
+
+Where the speed grade's power went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate at each stage of release 1.2's speed grade (run f002, the same
+database at every stage; the placement has no tree and no hold buffers yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Estimate
+     - Logic
+     - Repair buffers
+     - SLVT cells
+   * - Placement
+     - 54.92 mW
+     - 11.75 mW
+     - 1.72 mW
+     - 3,719
+   * - Tree and its repair
+     - 57.87 mW
+     - 11.45 mW
+     - 1.65 mW
+     - 3,191
+   * - Global routes and their repair
+     - 59.09 mW
+     - 12.44 mW
+     - 1.80 mW
+     - 8,009
+   * - Final
+     - 58.84 mW
+     - 12.35 mW
+     - 1.74 mW
+     - 8,009
+
+Two causes stand out, the second in the first:
+
+* The repair on the global routes. One endpoint missed by 8.9 ps
+  (``u_skew.g_lane[2].held[0][6]``), and the repair sized every cell of the
+  design together for slack and area, as the layout tool does before
+  detailed routing unless told otherwise: 20,114 cells changed (14,718 of
+  them in threshold voltage), SLVT rose from 3,191 to 8,009 cells and the
+  logic from 11.45 to 12.44 mW. The worst slack went from -8.9 to +14.9 ps,
+  far beyond what the one endpoint needed.
+* The skew FIR's first stage. Its endpoint is that stage's, and the
+  stage's launch registers (``u_align.q_out``) are clocked about 12 ps after
+  the mean of its capture registers (``u_skew.g_lane*.held[0]``) at SS, 54 ps
+  on the worst pair with the derates. The logic of ``u_skew`` pays for that
+  skew in size and threshold voltage at every repair.
+
+Synthesis mapped 51% of the cells to LVT (base 38%), and the placement repair
+changed 47,841 cells to keep its 80 ps margin. The tree's repair gives much of
+that back (its finish step sizes down where slack allows), so the placement
+is not where the recovery starts.
+
+Recovery plan
+~~~~~~~~~~~~~
+
+Each measure was judged at global route with the estimate on release 1.2's own
+databases before any recovery layout was routed (runs w001 to w005 of the run
+record Power recovery of the speed grade), and the plan takes those that
+paid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Expected saving
+     - Cost
+   * - FIR launch ahead of capture: before the tree's repair, each
+       ``u_align.q_out`` register clocked later than the mean of the
+       ``u_skew.g_lane*.held[0]`` registers moves up the tree by one buffer
+       (``clock_launch_ahead``, a setting of ``flow/cts.tcl``)
+     - the cause of the 8.9 ps endpoint: the first stage's skew turned
+       round before any sizing; no saving of its own is claimed
+     - the moved registers take the slowest clock edges of the tree (about
+       76 ps at SS against the 77 ps target); the paths into ``q_out`` keep
+       over 100 ps; hold on the first stage is repaired at FF
+   * - Setup repair of failing paths alone on the global routes
+       (``global_route_repair_scope failing``)
+     - 1.2 mW: 59.09 to 57.91 mW at global route (w001)
+     - 25 cells changed in place of 20,114; worst slack at global route
+       +5.3 ps in place of +14.9 ps, hold unchanged, SLVT 15.6% to 6.2%
+   * - Power recovery on the workload's activity after the tree's setup
+       repair and after the global routes' (``power_recovery``): slack
+       beyond the repair's aim goes back to power, cells only, hold repaired
+       after it
+     - 0.6 mW on the routes alone (w002: 57.32 mW), 0.7 mW after the tree
+       as well (w003: 57.18 mW)
+     - worst slack at global route about +1 to +5 ps, about +10 ps in the
+       flow's final timing; SLVT about 2%; cells unchanged in count
+   * - Placement margin of 40 ps in place of 80 ps
+     - 0.05 mW (w005 against w003), within the estimate's noise
+     - final setup +3.5 ps in the flow: not taken
+   * - Hold margin of 8 ps for the speed grade, added after the first
+       recovered layout's sign-off read hold at FF 3.0 ps below the flow on
+       the scan input of chain 8 (4.5 ps, under release 1.2's 4.6 ps)
+     - none; it costs 36 hold buffers and 0.02 mW (w009)
+     - none in setup (+14.0 ps in the flow on the trial)
+   * - Leaner repair and hold buffering
+     - repair buffers follow from the two repairs above (1.74 to about
+       1.4 mW); hold buffering is left as it is
+     - hold at FF must not thin below release 1.2's +4.6 ps at sign-off
+
+Expected result: about 56.9 mW by the estimate, so about 56.5 mW at sign-off,
+0.3 mW under the goal, with hold at FF at or above release 1.2's +4.6 ps. If the goal were missed, the next measures would be
+RVT clock buffers at the tree's leaves and a synthesis of the FIR with RVT
+first; neither is planned.
