@@ -15,14 +15,31 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 60              ;# ps at SS, macro clock pins ahead of the flops' mean
 
 # CLOCK CHECK
-set clock_slew_limits {SS 80 TT 60 FF 60}  ;# ps, setup budget at SS and hold budget at FF
+set clock_slew_limits {SS 77 TT 60 FF 60}  ;# ps, setup budget at SS and hold budget at FF (plan, Clock trees)
 set port_skew_share 0.05             ;# of the period, or the floor if that is larger
 set port_skew_floor 30               ;# ps
 
+# LAUNCH AHEAD OF CAPTURE
+# Pairs of instance patterns, launch registers and the registers they feed. A
+# launch register that the tree clocks later than the capture registers' mean
+# moves up the tree (flow/cts.tcl). None in the base.
+set clock_launch_ahead {}
+set clock_launch_levels 2             ;# most buffers that a launch register moves up
+
 # REPAIR AFTER THE TREE
+# The hold margin covers the difference between the flow's extraction at FF
+# and sign-off's: release 1.2's speed grade read 7.0 ps on bus_clk in the
+# flow's final stage and 4.6 ps in sign-off, 2.4 ps less.
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 20
+# Setup repair on the global routes: all (size every cell for slack and area)
+# or failing (change the cells of failing paths alone).
+set global_route_repair_scope all
+# Power recovery after the tree and on the global routes: slack beyond the
+# setup margin goes back to power, priced on the workload's activity, before
+# hold repair. Off in the base.
+set power_recovery 0
 
 # DETAILED ROUTE
 set route_threads 8
@@ -34,6 +51,11 @@ set route_iterations 64
 set fill_masters {}
 foreach vt {R L SL} {
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_masters ${size}_ASAP7_75t_$vt }
+}
+
+# LAYOUT TOOL OPTIONS
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source [file normalize $::env(LAYOUT_HOOKS)]
 }
 
 # DERIVATIVE

@@ -171,12 +171,52 @@ dict for {inst hook} $hooks {
 detailed_placement
 check_legal_placement 4_cts
 
+# LAUNCH AHEAD OF CAPTURE
+# Each launch register of a pair in clock_launch_ahead whose clock arrives at
+# SS later than the mean of its capture registers moves up the tree, one
+# buffer at a time, so that the paths between them get the time back before
+# any cell is sized. A move takes the register from its leaf onto the net
+# that feeds the leaf's buffer.
+estimate_parasitics -placement
+foreach {launch capture} $clock_launch_ahead {
+    set launchers [get_cells -quiet $launch]
+    set capture_pins [get_pins -quiet -of_objects [get_cells -quiet $capture] -filter "is_clock == 1"]
+    if {![llength $launchers] || ![llength $capture_pins]} { fail "clock_launch_ahead: $launch or $capture matches no register" }
+    set arrivals [lmap pin $capture_pins { get_property $pin arrival_max_rise }]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set moved 0
+    set late 0
+    set before {}
+    set after {}
+    foreach cell $launchers {
+        set inst [$block findInst [get_full_name $cell]]
+        set pin [get_pins [get_full_name $cell]/CLK]
+        lappend before [get_property $pin arrival_max_rise]
+        set iterm [$inst findITerm CLK]
+        for {set level 0} {$level < $clock_launch_levels && [get_property $pin arrival_max_rise] > $target} {incr level} {
+            set driver [driver_of [$iterm getNet]]
+            if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+            set upper [[[$driver getInst] findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $upper
+            incr moved
+            estimate_parasitics -placement
+        }
+        if {[get_property $pin arrival_max_rise] > $target} { incr late }
+        lappend after [get_property $pin arrival_max_rise]
+    }
+    puts [format "launch ahead %s -> %s: capture mean %.1f ps at SS, launch mean %.1f -> %.1f ps, %d moves, %d still later" \
+        $launch $capture $target [expr {[tcl::mathop::+ {*}$before] / [llength $before]}] \
+        [expr {[tcl::mathop::+ {*}$after] / [llength $after]}] $moved $late]
+}
+
 # REPAIR AFTER THE TREE
 read_built_constraints
 estimate_parasitics -placement
 report_clock_slacks 4_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin
+recover_power 4_cts
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_legal_placement 4_cts

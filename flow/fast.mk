@@ -14,7 +14,8 @@ FAST_DESIGN := $(FAST_DIR)/design.json
 FAST_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FAST_DIR)/synth MOD_PERIOD=$(FAST_PERIOD_PS) \
 	LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) CONFIG=$(FAST_CONFIG) \
 	CHECKS_DIR=$(FAST_DIR)/checks EQ_DIR=$(FAST_DIR)/eq SIGNOFF_OUT=$(BUILD)/signoff/anatase_mod_fast \
-	EARLY_OUT=$(BUILD)/signoff/fast_early FLOORPLAN_REFERENCE=$(BASE_OUTLINE)
+	EARLY_OUT=$(BUILD)/signoff/fast_early FLOORPLAN_REFERENCE=$(BASE_OUTLINE) \
+	LAYOUT_ACTIVITY=$(FAST_DIR)/synth/activity.tsv
 
 # The sign-off command's bench runs at the design description's period.
 $(FAST_DESIGN): design.json scripts/grade_design

@@ -25,8 +25,11 @@ estimate_parasitics -global_routing
 report_clock_slacks 5_1_grt_before_repair
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_on_routes
+recover_power 5_1_grt
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold buffers after a recovery can take back the little setup slack left.
+if {$power_recovery} { repair_setup_on_routes }
 detailed_placement
 check_legal_placement 5_1_grt
 route_globally $results_dir/reports/5_1_congestion_repaired.rpt

@@ -11,11 +11,7 @@ set_thread_count $threads
 # comes from the DEF, because the open timer can't read the router's
 # database.
 set corner $::env(HANDOFF_CORNER)
-foreach lib [corner_libraries $corner] { read_liberty $lib }
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $results_dir/6_final.def
-read_spef $results_dir/6_final.spef
+read_routed_corner $corner $results_dir/6_final.def $results_dir/6_final.spef
 
 # MODE CONSTRAINTS
 # Read in the mode itself, so that case analysis holds scan_en as in sign-off.

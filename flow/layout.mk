@@ -8,8 +8,12 @@ LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_SETTINGS ?=
 PLACED_DEF ?= $(LAYOUT_DIR)/3_3_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_place.v
+# A layout with power recovery names the workload's activity table
+# (LAYOUT_ACTIVITY); the layout tool's own options come from LAYOUT_HOOKS.
+LAYOUT_ACTIVITY ?=
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR) \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) MOD_PERIOD=$(MOD_PERIOD)
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) MOD_PERIOD=$(MOD_PERIOD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	LAYOUT_ACTIVITY=$(LAYOUT_ACTIVITY)
 LAYOUT_COMMON = flow/config.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 # One stage with its log, which ends with the stage's run time
@@ -106,12 +110,13 @@ $(BASE_OUTLINE): $(BUILD)/layout/3_3_place.odb scripts/check_floorplan.tcl
 # Clock tree with repair after it, global and detailed route, and the final
 # views: database, DEF, netlist, SPEF and GDS. Detailed routing sets its own
 # thread count.
-ROUTE_COMMON = $(LAYOUT_COMMON) flow/config_route.tcl flow/route_common.tcl
+ROUTE_COMMON = $(LAYOUT_COMMON) flow/config_route.tcl flow/route_common.tcl $(LAYOUT_HOOKS)
 FINAL_VIEWS = $(addprefix $(LAYOUT_DIR)/6_final.,odb def v spef)
 
 
-STAMP_FILES_$(LAYOUT_STAMP)_cts = $(LAYOUT_DIR)/3_3_place.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/cts.tcl
-STAMP_FILES_$(LAYOUT_STAMP)_global_route = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/global_route.tcl
+STAMP_FILES_$(LAYOUT_STAMP)_cts = $(LAYOUT_DIR)/3_3_place.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/cts.tcl $(LAYOUT_ACTIVITY)
+STAMP_FILES_$(LAYOUT_STAMP)_global_route = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/global_route.tcl \
+	$(LAYOUT_ACTIVITY)
 STAMP_FILES_$(LAYOUT_STAMP)_detail_route = $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/detail_route.tcl
 STAMP_FILES_$(LAYOUT_STAMP)_final = $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC) $(ROUTE_COMMON) flow/final.tcl
 

@@ -135,3 +135,86 @@ proc check_legal_placement {stage} {
         fail "placement is illegal after $stage: $message"
     }
 }
+
+# SETUP REPAIR ON THE ROUTES
+# With the scope failing, only the cells of failing paths change. The option
+# that asks the repair for that is the layout tool's own and comes from the
+# hook file that the make include names (LAYOUT_HOOKS).
+proc repair_setup_on_routes {} {
+    switch -- $::global_route_repair_scope {
+        all { repair_timing -setup -setup_margin $::setup_margin }
+        failing {
+            if {![info exists ::repair_failing_only_options]} {
+                fail "the repair scope failing needs repair_failing_only_options from the layout hooks"
+            }
+            repair_timing -setup -setup_margin $::setup_margin {*}$::repair_failing_only_options
+        }
+        default { fail "unknown global_route_repair_scope $::global_route_repair_scope" }
+    }
+}
+
+# WORKLOAD ACTIVITY
+# The activity table of scripts/power_activity (net, transitions per ns, share
+# at 1) sets the activity of each named net's driver pin; the timer carries it
+# to the loads and through the cells that layout added.
+proc read_workload_activity {file} {
+    if {![file isfile $file]} { fail "no activity table $file" }
+    set block [ord::get_db_block]
+    set table [open $file]
+    set annotated 0
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line \t] name density duty
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+            set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        } elseif {[llength [$net getBTerms]]} {
+            set pin [get_ports -quiet [[lindex [$net getBTerms] 0] getName]]
+        } else {
+            continue
+        }
+        if {$pin eq ""} { fail "net $name: its driver is unknown to the timer" }
+        # The table counts per ns; the commands take the library's unit, ps.
+        set_power_activity -pins $pin -density [expr {$density / 1000.0}] -duty $duty
+        incr annotated
+    }
+    close $table
+    if {!$annotated} { fail "no net of $file is in the database" }
+    puts "workload activity: $annotated nets from [file tail $file]"
+}
+
+# POWER RECOVERY
+# Slack beyond the repair's aim goes back to power, priced on the workload's
+# activity at SS. The layout passes the table as LAYOUT_ACTIVITY.
+proc recover_power {stage} {
+    if {!$::power_recovery} return
+    if {![info exists ::env(LAYOUT_ACTIVITY)] || $::env(LAYOUT_ACTIVITY) eq ""} {
+        fail "power recovery needs the workload's activity table (LAYOUT_ACTIVITY)"
+    }
+    if {![info exists ::workload_activity_read]} {
+        read_workload_activity $::env(LAYOUT_ACTIVITY)
+        set ::workload_activity_read 1
+    }
+    tee -variable before {report_power -corner slow -digits 4}
+    repair_timing -recover_power 100
+    tee -variable after {report_power -corner slow -digits 4}
+    foreach text [list $before $after] label {before after} {
+        if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} { fail "report_power printed no total" }
+        set watts($label) $total
+    }
+    puts [format "%s power recovery: %.3f -> %.3f mW at SS, cells alone" $stage \
+        [expr {$watts(before) * 1e3}] [expr {$watts(after) * 1e3}]]
+}
+
+# ONE CORNER FROM THE ROUTED VIEWS
+# The final DEF and SPEF with one corner's Liberty, as sign-off times them,
+# for scripts that read a finished layout.
+proc read_routed_corner {corner def_file spef_file} {
+    foreach lib [corner_libraries $corner] { read_liberty $lib }
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    read_def $def_file
+    read_spef $spef_file
+}

@@ -13,11 +13,7 @@ set def_file $results_dir/6_final.def
 if {[info exists ::env(PATHS_DEF)]} { set def_file [file normalize $::env(PATHS_DEF)] }
 set spef_file $results_dir/6_final.spef
 if {[info exists ::env(PATHS_SPEF)]} { set spef_file [file normalize $::env(PATHS_SPEF)] }
-foreach lib [corner_libraries $corner] { read_liberty $lib }
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $def_file
-read_spef $spef_file
+read_routed_corner $corner $def_file $spef_file
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -25,17 +21,14 @@ set_propagated_clock [all_clocks]
 # PATH CLASSES
 # Each class is named by its start and end points. The FIR's first stage
 # runs from the alignment registers into the lanes' held sums.
-proc registers {pattern} {
-    get_cells -quiet $pattern
-}
 proc table_macros {} { get_cells -quiet -filter "ref_name == $::table_macro" * }
 proc buffer_macros {} { get_cells -quiet -filter "ref_name == $::buffer_macro" * }
 set classes [list \
-    "skew FIR from alignment" [list -from [registers u_align.*] -to [registers u_skew.g_lane*held*]] \
-    "skew FIR internal"       [list -from [registers u_skew.*] -to [registers u_skew.*]] \
-    "skew FIR out to matrix"   [list -from [registers u_skew.*] -to [registers u_iqcomp.*]] \
-    "gain-phase matrix"        [list -from [registers u_iqcomp.*] -to [registers u_iqcomp.*]] \
-    "window sums and carry"    [list -to [registers u_shape_*]] \
+    "skew FIR from alignment" [list -from [get_cells -quiet u_align.*] -to [get_cells -quiet u_skew.g_lane*held*]] \
+    "skew FIR internal"       [list -from [get_cells -quiet u_skew.*] -to [get_cells -quiet u_skew.*]] \
+    "skew FIR out to matrix"   [list -from [get_cells -quiet u_skew.*] -to [get_cells -quiet u_iqcomp.*]] \
+    "gain-phase matrix"        [list -from [get_cells -quiet u_iqcomp.*] -to [get_cells -quiet u_iqcomp.*]] \
+    "window sums and carry"    [list -to [get_cells -quiet u_shape_*]] \
     "into the table macros"    [list -to [table_macros]] \
     "out of the table macros"  [list -from [table_macros]] \
     "into the buffer macro"    [list -to [buffer_macros]] \
