@@ -15,7 +15,8 @@ the ECO part of R1 and R6, are covered by runs of the ECO revision's
 testbench, which CI runs on the patched RTL. R15, from a review of release
 1.0, R16 and R17, from a review of the compact derivative's plan, and R18 to
 R20, from a review of release 1.1, need routed layouts and are covered
-outside CI, as are S1 to S3 from the review of the speed grade's plan.
+outside CI, as are S1 to S3 from the review of the speed grade's plan and R21
+to R24 from a review of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +197,42 @@ outside CI, as are S1 to S3 from the review of the speed grade's plan.
        routes. ``make signoff`` runs one loop over the steps of all four
        layouts.
      - ``make congestion-map``, ``make region-usage``, ``make signoff``
+   * - R21
+     - The SS clock slew target of 80 ps came from an allowance of 5 ps of
+       the cycle, while the plan's own figure for the RVT scan flop was
+       5.3 ps at an 80 ps edge.
+     - minor
+     - The allowance stays at 5 ps. The flop's figure, interpolated as the
+       timer does between the Liberty points at 40 and 80 ps, reaches 5 ps
+       at 77.7 ps, so the SS target is 77 ps (4.9 ps). No layout is over it:
+       base 70.7, compact 70.4, speed grade 75.8 ps.
+     - ``make clock-report`` and its ``compact-`` and ``fast-`` forms
+   * - R22
+     - The README called the locked cell ceiling and the base's period limit
+       misstatements.
+     - minor
+     - Restated: the ceiling of 100,000 cells is twice the estimate on
+       purpose, since synthesis settings alone move the count by about
+       half, and the period limit is a ceiling on the SDC's period, which
+       the function-mode SDC meets at 888.8 ps.
+     - the README's status
+   * - R23
+     - Speed grade hold at FF was the thinnest (+4.6 ps), and sign-off read
+       2.4 ps less than the flow's final stage.
+     - serious
+     - Every power recovery run reports hold at FF, and the recovered
+       layout keeps it at or above release 1.2's. The flow's hold margin of
+       5 ps is stated against that 2.4 ps difference (plan, Clock trees).
+     - runs w001 to w008, the fast sign-off's slack check
+   * - R24
+     - ``scripts/path_classes.tcl`` repeated the one-corner DEF and SPEF
+       loading of ``flow/handoff_sdc.tcl`` and wrapped ``get_cells -quiet``.
+     - minor
+     - Both read the layout through one procedure in
+       ``flow/route_common.tcl``, changed together with the power recovery;
+       the wrapper is gone. The path classes of the base read the same
+       before and after.
+     - ``scripts/path_classes.tcl``, ``make views``
    * - S1
      - Speed grade: the plan's 800 ps figures came from the flow's timer
        (-69.1 ps), not from sign-off. A tree that clocks a framer input

@@ -280,18 +280,18 @@ the base's only in the blockages over the cells.
      - as in Ports and budgets
      - the same, in ns
    * - Power at SS on the workload at its own clock
-     - 51.2 mW (26.5 mW in the macros)
-     - 58.5 mW (29.4 mW in the macros)
+     - 51.2 mW (26.5 mW in the macros), 22.74 pJ per bit
+     - 56.5 mW (29.4 mW in the macros), 22.61 pJ per bit
    * - Static IR drop at SS, VDD and VSS
      - 1.84% and 1.81%
-     - 1.32% and 1.40%
+     - 1.31% and 1.40%
 
 The macro power in the speed grade's figures is the specification's scaled
 by the clock: 1.34 mW for each table macro and 0.67 mW for the buffer. The
-drop leaves the top level 0.68% on VDD and 0.60% on VSS (4.3 mV and 3.8 mV at 0.63 V) of the 2% from the bumps to the block's
-pins. Inside the block the M7 straps sit at a 10.8 um pitch instead of
-21.6 um, so a top level that routes over the block sees twice as many M7
-supply straps. The M8 and M9 straps and pins are the base's.
+drop leaves the top level 0.69% on VDD and 0.60% on VSS (4.3 mV and 3.8 mV
+at 0.63 V) of the 2% from the bumps to the block's pins (run w010). Inside
+the block the M7 straps sit at a 10.8 um pitch instead of 21.6 um, so a top
+level that routes over the block sees twice as many M7 supply straps. The M8 and M9 straps and pins are the base's.
 
 The function-mode SDC takes the period from the environment variable
 ``MOD_PERIOD`` (800 for this grade), and the hand-off folder's stand-alone
@@ -310,39 +310,42 @@ slew and the smallest load in the views:
      - Speed grade FF
    * - Framer inputs, setup
      - 91.7 ps
-     - -21.6 ps
+     - -3.7 ps
      - 19.9 ps
-     - -28.6 ps
+     - -18.7 ps
    * - Framer inputs, hold
      - 159.5 ps
      - 165.7 ps
      - 106.4 ps
-     - 108.1 ps
+     - 104.8 ps
    * - ``s_axis_tready``, clock to output
      - 502.2 ps
-     - 393.8 ps
+     - 468.3 ps
      - 270.9 ps
-     - 218.5 ps
+     - 249.3 ps
    * - DAC bus, clock to output
      - 419.0 ps
      - 377.5 ps
      - 224.4 ps
-     - 209.7 ps
+     - 210.2 ps
    * - ``mbus_in``, setup and hold
      - 12.9 ps, 94.3 ps
-     - -7.1 ps, 92.8 ps
+     - -3.3 ps, 90.6 ps
      - -9.2 ps, 63.5 ps
-     - -20.2 ps, 65.5 ps
+     - -17.5 ps, 64.6 ps
    * - ``mbus_out``, clock to output
      - 295.8 ps
-     - 297.5 ps
+     - 299.0 ps
      - 153.3 ps
-     - 155.2 ps
+     - 155.9 ps
 
-The views count from the clock at the pin, while the budgets count from the
-mean clock arrival at the port registers, which in run f002 comes 238.7 ps
-later at SS and 139.8 ps later at FF. Counted from that arrival, the framer
-inputs meet hold with the budget's minimum delay of 0 ps, as the sign-off
+The speed grade's views are those of the recovered layout (run w010). Release
+1.2's were up to 74.5 ps faster (``s_axis_tready`` at SS), since the power
+recovery slowed paths that had slack to spare; the sign-off port budgets
+still hold at least 104.6 ps of setup on every output. The views count from the clock at the pin, while
+the budgets count from the mean clock arrival at the port registers, which in
+run w010 comes 240.3 ps later at SS and 140.7 ps later at FF. Counted from that
+arrival, the framer inputs meet hold with the budget's minimum delay of 0 ps, as the sign-off
 port budgets show.
 
 Test
@@ -407,14 +410,83 @@ rails, M5 and M6 straps, and M7 straps that join M6 to M8.
      - Base (run s002)
      - ECO (run s004)
      - Compact (run c002)
-   * - Power at SS on the bench workload
-     - 51.2 mW, 26.5 mW of it in the macros (estimate)
-     - 51.2 mW, 26.5 mW of it in the macros (estimate)
-     - 51.7 mW, 26.5 mW of it in the macros (estimate)
+     - Speed grade (run w010)
+   * - Power at SS on the bench workload (sign-off)
+     - 51.18 mW
+     - 51.22 mW
+     - 51.72 mW
+     - 56.53 mW
+   * - Stream rate on the workload
+     - 2,250.2 Mbit/s
+     - 2,250.2 Mbit/s
+     - 2,250.2 Mbit/s
+     - 2,500.0 Mbit/s
+   * - Energy per bit
+     - 22.74 pJ
+     - 22.76 pJ
+     - 22.98 pJ
+     - 22.61 pJ
    * - Static IR drop at SS, VDD and VSS
      - 1.84% and 1.81% (estimate)
      - 1.84% and 1.81% (estimate)
      - 1.89% and 1.69% (estimate)
+     - 1.31% and 1.40% (estimate)
+
+By class, from our own estimate on the same layouts (the plan's section
+Power; it reads 0.31 to 0.35 mW above sign-off in total), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - ECO
+     - Compact
+     - Speed grade
+   * - Table and buffer macros (Liberty and stated power)
+     - 26.54
+     - 26.54
+     - 26.54
+     - 29.42
+   * - Registers
+     - 9.57
+     - 9.59
+     - 9.66
+     - 10.45
+   * - Clock buffers and gates
+     - 3.10
+     - 3.10
+     - 3.07
+     - 3.38
+   * - Logic
+     - 9.75
+     - 9.75
+     - 10.08
+     - 11.00
+   * - Repair buffers
+     - 1.21
+     - 1.21
+     - 1.31
+     - 1.33
+   * - Port buffers
+     - 0.95
+     - 0.95
+     - 0.96
+     - 0.95
+   * - Hold buffers
+     - 0.39
+     - 0.39
+     - 0.43
+     - 0.38
+   * - Total of the estimate
+     - 51.52
+     - 51.53
+     - 52.05
+     - 56.90
+
+Leakage at SS is 1.44 to 1.61 mW of each total, 1.16 mW of it in the
+macros' views. The speed grade's energy per bit is within the base's, which
+its limits hold as a goal of 56.85 mW at 2,500 Mbit/s.
 
 The power in the macros is an estimate. Their typical-only views give
 16.3 mW on the workload in run s002, and the sign-off adds the power that the

@@ -827,7 +827,7 @@ Breakdown of the layouts
 
 Estimates on the final layouts at SS, in mW (base, ECO and compact from the
 release 1.2 layouts, rebuilt byte-identical; the speed grade of release 1.2
-from run f002 and the recovered one from run w008):
+from run f002 and the recovered one from run w010):
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +849,7 @@ from run f002 and the recovered one from run w008):
      - 9.59
      - 9.66
      - 10.66
-     - 10.43
+     - 10.45
    * - Clock buffers and gates
      - 3.10
      - 3.10
@@ -861,13 +861,13 @@ from run f002 and the recovered one from run w008):
      - 9.75
      - 10.08
      - 12.35
-     - 10.99
+     - 11.00
    * - Repair buffers
      - 1.21
      - 1.21
      - 1.31
      - 1.74
-     - 1.35
+     - 1.33
    * - Port buffers
      - 0.95
      - 0.95
@@ -879,25 +879,25 @@ from run f002 and the recovered one from run w008):
      - 0.39
      - 0.43
      - 0.35
-     - 0.36
+     - 0.38
    * - Total
      - 51.52
      - 51.53
      - 52.05
      - 58.84
-     - 56.88
+     - 56.90
    * - Internal, switching, leakage (without the stated macro power)
      - 29.69, 10.19, 1.44
      - 29.69, 10.20, 1.44
      - 29.97, 10.27, 1.61
      - 33.95, 11.46, 2.04
-     - 32.88, 11.13, 1.48
+     - 32.91, 11.12, 1.49
    * - SLVT cells, their leakage
      - 1,422, 0.14
      - 1,422, 0.14
      - 3,294, 0.31
      - 8,009, 0.71
-     - 1,051, 0.13
+     - 1,079, 0.13
 
 The logic of the skew FIR (``u_skew``, 21,500 cells) and of the gain-phase
 matrix (``u_iqcomp``, 11,800) takes 8.4 mW of the base's 9.75 mW and 10.4 of

@@ -101,8 +101,8 @@ Own checks
        moved by 216 database units (run f002), and the compact database
        against the base's listing
    * - ``make clock-report``
-     - slew at every clock-tree pin within 80 ps at SS and 60 ps at TT and
-       FF, port registers within 5% of the period or 30 ps of the mean, at
+     - slew at every clock-tree pin within 77 ps at SS and 60 ps at TT and
+       FF (80 ps at SS up to release 1.2), port registers within 5% of the period or 30 ps of the mean, at
        SS, FF and TT in both modes. It also prints each interface's port
        register offsets, signed
      - a 30 ps slew limit, given as ``CLOCK_SLEW_LIMIT``
@@ -126,6 +126,13 @@ Own checks
    * - ``make eq``
      - the layout's last netlist equal to the RTL, with ``scan_en`` at 0
      - a netlist with one NAND swapped for a NOR
+   * - ``make power-report`` (an estimate, not a check)
+     - power by class on the workload at SS at any stage; stops on a missing
+       input, on an activity table with no net of the database, and on a
+       limits file without the stated macro power; the activity script stops
+       where the test fails or the dump's ``mod_clk`` rate is not the period's
+     - an empty activity table, and a copy of the fast limits without
+       ``macro_mw`` (both on the w008 layout)
 
 ECO testbench
 -------------

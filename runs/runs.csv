@@ -33,3 +33,16 @@ f002,47afc92 fast layout with M7 straps at 10.8 um (trial in scratch then make f
 f003,b9afbb7 sign-off of the f002 layout with --only bench size placement routing power slack constrained exceptions --record,signoff,34.5,0,280.5,4.6,0,0,7475.9,51300,15.6,figures of anatase_mod_fast written into runs/signoff.csv by the sign-off command
 e003,b9afbb7 ECO patch (patched RTL synthesized at 800 ps) and ECO stage on the f002 database in a scratch folder,eco,25.8,0,236.9,6.3,0,0,,51350,15.6,trial only; first try failed (no chain past a register whose scan input sat behind a shared repair buffer); after the ECO stage fix 64 added 14 removed 0 router violations; scan shift and equivalence passed; flow figures; not signed off
 s009,65a8ad7 make signoff --release from a clean clone with an empty HOME (four layouts),signoff,22.9,0,274.3,4.6,0,0,7475.9,51300,15.6,release 1.2: SIGNOFF PASS base ECO compact and speed grade with release bars; record 19/19 20/20 19/19 19/19; 25 own steps passed; 85 min 41 s; setup base +28.6 compact +40.6 fast +34.5 ps
+w000,f002 layout (release 1.2 speed grade) read by the power estimate at each stage,estimate,25.8,0,236.2,6.3,0,,7475.9,51300,15.6,estimate 54.92 place / 57.87 tree / 59.09 global route / 58.84 final mW against sign-off 58.49; global-route repair resized 20114 cells for one endpoint 8.9 ps short
+w001,f002 tree database; global-route setup repair of failing paths alone (scratch),global route,5.3,0,,6.4,0,,,51300,6.2,estimate 57.91 mW at global route (f002 59.09); 25 cells changed in place of 20114
+w002,w001 and power recovery on the workload after the global-route repair (scratch),global route,4.5,0,,6.3,0,,,51294,2.8,estimate 57.32 mW; 7043 cells changed by the recovery
+w003,w002 and power recovery after the tree's repair (scratch from f002 placement),global route,1.4,0,,6.3,0,,,51305,2.2,estimate 57.18 mW at global route (57.15 after the tree)
+w004,w002 with a placement margin of 40 ps in place of 80 (scratch),global route,2.3,0,,6.7,0,,,50947,2.7,estimate 57.26 mW
+w005,w003 with a placement margin of 40 ps (scratch); routed,route,3.5,0,,7.0,0,0,,50958,2.2,estimate 57.13 mW at global route and 56.84 mW final; margin gained 0.05 mW for thinner setup: not taken
+w006,first recovery layout: FIR launch ahead + failing-only global-route repair + recovery after tree and routes (make fast-layout),signoff,9.8,0,178.1,6.2,0,0,,50858,2.1,sign-off power and ir checks alone: 56.51 mW (estimate 56.88); global routes ended at -5.5 ps on two endpoints after hold buffers; second setup pass added
+w007,w006 with the tree's setup repair also on failing paths alone (scratch),route,5.0,0,,6.2,0,0,,51015,1.8,estimate 56.80 mW final; 0.08 mW for 4 ps of setup: not taken
+w008,recovered layout with the second setup pass on the global routes (make fast-layout; fast-sign-off-run),signoff,17.6,0,,4.5,0,0,,50858,2.1,whole sign-off: power 56.504 mW goal met; failed record (power; setup within) and goals (pending row with nothing under it); hold +4.47 ps on scan_in[8] under release 1.2's +4.6: not taken
+w009,w008 with the grade's hold margin at 8 ps (scratch from the same placement),route,14.0,0,,8.4,0,0,,50894,2.1,estimate 56.90 mW; 36 more hold buffers; flow hold +8.4 mod_clk +9.7 bus_clk
+w010,33a9a77 recovered layout with hold margin 8 ps (make fast-layout; fast-sign-off-run),signoff,21.3,0,279.3,6.6,0,0,7396.5,50894,2.1,whole sign-off: every check passed but record (power 56.534 mW against recorded 58.487); estimate 56.90 mW; IR 1.31% VDD 1.40% VSS; 22.61 pJ per bit; own checks passed
+e004,33a9a77 ECO patch (patched RTL synthesized at 800 ps) and ECO stage on the w010 database in a scratch folder,eco,15.2,0,194.1,7.4,0,0,,50945,2.1,trial only; 64 added 13 removed 159 nets rerouted 0 router violations; scan shift and equivalence passed; clock check passed; flow figures; not signed off
+w011,33a9a77 sign-off of the w010 layout with --only bench size placement routing power slack constrained exceptions --record,signoff,21.3,0,279.3,6.6,0,0,7396.5,50894,2.1,figures of anatase_mod_fast written into runs/signoff.csv by the sign-off command (power 56.5336 mW)

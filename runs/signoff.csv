@@ -55,16 +55,16 @@ anatase_mod_fast,bench_latency_cycles,12
 anatase_mod_fast,bench_steady_end_ns,20833.2
 anatase_mod_fast,bench_steady_start_ns,1172.4
 anatase_mod_fast,bench_throughput_mbps,2500
-anatase_mod_fast,cell_area_um2,7475.85
+anatase_mod_fast,cell_area_um2,7396.48
 anatase_mod_fast,core_area_um2,20838
 anatase_mod_fast,die_area_um2,22179.6
 anatase_mod_fast,excepted_endpoints,4
 anatase_mod_fast,exceptions,6
-anatase_mod_fast,hold_slack_ns,0.004603
+anatase_mod_fast,hold_slack_ns,0.006595
 anatase_mod_fast,max_delays_ns,10.8
 anatase_mod_fast,period_ns,0.8
-anatase_mod_fast,power_mw,58.4866
-anatase_mod_fast,setup_slack_ns,0.03452
+anatase_mod_fast,power_mw,56.5336
+anatase_mod_fast,setup_slack_ns,0.021331
 anatase_mod_fast,synth_cells,45535
 anatase_mod_fast,timed_endpoints,25124
-anatase_mod_fast,wire_length_um,325752
+anatase_mod_fast,wire_length_um,326426
