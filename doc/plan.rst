@@ -714,6 +714,8 @@ base's. The plan for the fast grade:
   In run f002 the worst FIR path still launched 54.1 ps after its capture
   with the derates, and met with 27.9 ps in the flow, because its logic and
   clock-to-QN came to 665 ps against the base's 767 ps of logic alone.
+  For power, the recovered grade moves these launch registers up the tree
+  ahead of their capture registers (section Power, Recovery plan).
 * Framer port registers. The input budget counts from the mean clock arrival
   at the port registers. A framer input register clocked earlier than the
   mean loses that time from its 400 ps, which the clock check's port limit
