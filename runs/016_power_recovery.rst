@@ -54,7 +54,7 @@ before detailed routing sizes every cell together for slack and area,
 changed 20,114 cells and left +14.9 ps: 1.2 mW for 8.9 ps. The first stage's
 launch registers (``u_align.q_out``) are clocked about 12 ps after the mean of
 its capture registers in f002's final timing at SS. By class the excess over
-the base scaled to 800 ps lay in the logic (+1.7 mW) and the repair buffers
+the base scaled to 800 ps lay in the logic (+1.5 mW) and the repair buffers
 (+0.4 mW).
 
 Trials at global route (w001 to w005)
@@ -77,7 +77,8 @@ writes.
    * - f002
      - none
      - 59.09 mW
-     - +14.9, +6.3, +7.0 ps
+     - +14.9, +6.3 ps (the repairs' own final figures, both clocks; the
+       stage's last report of f002 was overwritten by later runs)
      - 15.6%
    * - w001
      - setup repair of failing paths alone (25 cells changed)
