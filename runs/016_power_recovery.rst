@@ -107,7 +107,13 @@ writes.
      - 2.2%
 
 w005 was also routed: 56.84 mW at the final stage, setup +3.5 ps in the
-flow. The placement margin gained 0.05 mW against w003, within the estimate's
+flow. On its routed database, read with its own extraction, a recovery after
+detailed routing was tried too (``repair_timing -recover_power 100`` with the
+options that skip sizing down, buffering, pin swaps and cell moves, with and
+without ``-match_cell_footprint``): it saved 0.2 mW by the layout tool's own
+report, but 2,968 of the 3,470 cells it changed took another size, not
+another threshold voltage, so the routes would have had to be redone. A
+recovery after detailed routing is not part of the flow. The placement margin gained 0.05 mW against w003, within the estimate's
 noise, for a thinner final setup, and is not taken. The plan's section Power,
 Recovery plan, takes the failing-only repair, the recovery after the tree
 and on the routes, and the FIR launch ahead of capture, which addresses the
