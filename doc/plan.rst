@@ -1011,6 +1011,12 @@ paid:
        1.4 mW); hold buffering is left as it is
      - hold at FF must not thin below release 1.2's +4.6 ps at sign-off
 
+Recovery after detailed routing, on extracted wires, was tried on the routed
+trial w005: 0.2 mW, but most of the cells that it changed took another size
+rather than another threshold voltage, which the routes would have to follow,
+so the recovery stays on the global routes, where the next routing takes the
+changes in.
+
 Expected result: about 56.9 mW by the estimate, so about 56.5 mW at sign-off,
 0.3 mW under the goal, with hold at FF at or above release 1.2's +4.6 ps. If the goal were missed, the next measures would be
 RVT clock buffers at the tree's leaves and a synthesis of the FIR with RVT
