@@ -46,3 +46,4 @@ w009,w008 with the grade's hold margin at 8 ps (scratch from the same placement)
 w010,33a9a77 recovered layout with hold margin 8 ps (make fast-layout; fast-sign-off-run),signoff,21.3,0,279.3,6.6,0,0,7396.5,50894,2.1,whole sign-off: every check passed but record (power 56.534 mW against recorded 58.487); estimate 56.90 mW; IR 1.31% VDD 1.40% VSS; 22.61 pJ per bit; own checks passed
 e004,33a9a77 ECO patch (patched RTL synthesized at 800 ps) and ECO stage on the w010 database in a scratch folder,eco,15.2,0,194.1,7.4,0,0,,50945,2.1,trial only; 64 added 13 removed 159 nets rerouted 0 router violations; scan shift and equivalence passed; clock check passed; flow figures; not signed off
 w011,33a9a77 sign-off of the w010 layout with --only bench size placement routing power slack constrained exceptions --record,signoff,21.3,0,279.3,6.6,0,0,7396.5,50894,2.1,figures of anatase_mod_fast written into runs/signoff.csv by the sign-off command (power 56.5336 mW)
+s010,95bd8bf make signoff --release from a clean clone with an empty HOME (four layouts),signoff,21.3,0,279.3,5.8,0,0,7396.5,50894,2.1,release 1.3: SIGNOFF PASS base ECO compact and speed grade with release bars; record 19/19 20/20 19/19 19/19; 25 own steps passed; 109 min 36 s; fast 56.53 mW (goal 56.85) setup +21.3 hold +6.6 ps; DEFs byte-identical to s009 and w010
