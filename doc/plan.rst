@@ -983,8 +983,10 @@ paid:
      - the cause of the 8.9 ps endpoint: the first stage's skew turned
        round before any sizing; no saving of its own is claimed
      - the moved registers take the slowest clock edges of the tree (about
-       76 ps at SS against the 77 ps target); the paths into ``q_out`` keep
-       over 100 ps; hold on the first stage is repaired at FF
+       76 ps at SS against the 77 ps target); the paths into ``q_out``, which had
+       119 ps in f002, lose what the registers gain (91.3 ps left in the
+       flow's timing of run w010); hold on the first stage is repaired at
+       FF
    * - Setup repair of failing paths alone on the global routes
        (``global_route_repair_scope failing``)
      - 1.2 mW: 59.09 to 57.91 mW at global route (w001)
