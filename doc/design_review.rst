@@ -205,7 +205,7 @@ to R24 from a review of release 1.2.
      - The allowance stays at 5 ps. The flop's figure, interpolated as the
        timer does between the Liberty points at 40 and 80 ps, reaches 5 ps
        at 77.7 ps, so the SS target is 77 ps (4.9 ps). No layout is over it:
-       base 70.7, compact 70.4, speed grade 75.8 ps.
+       base 70.7, compact 70.4, speed grade 75.7 ps (run w010).
      - ``make clock-report`` and its ``compact-`` and ``fast-`` forms
    * - R22
      - The README called the locked cell ceiling and the base's period limit
