@@ -176,7 +176,8 @@ the longest in the tree. Release 1.2 and earlier checked the SS figure against
 against 5 ps); the target was lowered to 77 ps, and every layout below was
 under it already. The worst ``mod_clk`` pin of each layout, from the
 clock check (base, ECO and compact from release run s008, the speed grade
-from run f002):
+from run w010; release 1.2's speed grade, run f002, read 70.8, 48.5 and
+46.6 ps):
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +195,13 @@ from run f002):
      - 47.0 ps
      - 36.9 ps
    * - Speed grade
-     - 70.8 ps
-     - 48.5 ps
-     - 46.6 ps
+     - 75.7 ps
+     - 57.2 ps
+     - 49.7 ps
 
-The worst pin is a table gate's input or output in every case. ``bus_clk``
+The worst pin is a table gate's input or output, except on the recovered
+speed grade, where it is one of the FIR launch registers that moved up the
+tree (section Power). ``bus_clk``
 stays under 40 ps at every corner.
 
 Repair follows the tree with the SDC read again, setup at SS and hold at FF
