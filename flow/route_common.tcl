@@ -156,17 +156,19 @@ proc repair_setup_on_routes {} {
 # WORKLOAD ACTIVITY
 # The activity table of scripts/power_activity (net, transitions per ns, share
 # at 1) sets the activity of each named net's driver pin; the timer carries it
-# to the loads and through the cells that layout added.
+# to the loads and through the cells that layout added. Returns the counts of
+# nets annotated and of nets of the table that the database lacks.
 proc read_workload_activity {file} {
     if {![file isfile $file]} { fail "no activity table $file" }
     set block [ord::get_db_block]
     set table [open $file]
     set annotated 0
+    set absent 0
     foreach line [split [read $table] \n] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
         lassign [split $line \t] name density duty
         set net [$block findNet $name]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL"} { incr absent; continue }
         set driver [driver_of $net]
         if {$driver ne ""} {
             set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
@@ -183,6 +185,7 @@ proc read_workload_activity {file} {
     close $table
     if {!$annotated} { fail "no net of $file is in the database" }
     puts "workload activity: $annotated nets from [file tail $file]"
+    list $annotated $absent
 }
 
 # POWER RECOVERY

@@ -15,6 +15,8 @@
 # POWER_LIMITS (limits file with the stated macro power), POWER_REPORT (output).
 source [file join [file dirname [info script]] .. flow config.tcl]
 source $root/flow/common.tcl
+source $root/flow/config_route.tcl
+source $root/flow/route_common.tcl
 set_thread_count $threads
 
 foreach name {POWER_DB POWER_PARASITICS POWER_ACTIVITY POWER_LIMITS POWER_REPORT} {
@@ -37,10 +39,9 @@ read_constraints func
 if {$has_tree} { set_propagated_clock [all_clocks] }
 set parasitics $::env(POWER_PARASITICS)
 switch -- $parasitics {
-    placement { source $rc_script; set_wire_rc -clock -layer M5; estimate_parasitics -placement }
+    placement { set_layout_rc; estimate_parasitics -placement }
     global_routing {
-        source $rc_script
-        set_wire_rc -clock -layer M5
+        set_layout_rc
         set_routing_layers -signal $signal_layers -clock $clock_layers
         foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
         global_route
@@ -65,34 +66,9 @@ foreach master [list $table_macro $buffer_macro] {
 }
 
 # ACTIVITY
-# One line a net: name, transitions per ns, share of time at 1. The driver pin
-# of each net of that name in this database takes them; the timer carries them
-# to the loads.
-set_cmd_units -time ns
-set table [open $::env(POWER_ACTIVITY)]
-set annotated 0
-set absent 0
-set clock_nets 0
-foreach line [split [read $table] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line \t] name density duty
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { incr absent; continue }
-    set ports [$net getBTerms]
-    set driver [driver_of $net]
-    if {$driver ne ""} {
-        set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    } elseif {[llength $ports]} {
-        set pin [get_ports -quiet [[lindex $ports 0] getName]]
-    } else {
-        continue
-    }
-    if {$pin eq ""} { fail "net $name: its driver is unknown to the timer" }
-    set_power_activity -pins $pin -density $density -duty $duty
-    incr annotated
-}
-close $table
-if {$annotated == 0} { fail "no net of the activity table is in the database" }
+# The flow's own reader: each net of the table sets its driver pin in this
+# database, and the timer carries the activity to the loads.
+lassign [read_workload_activity $::env(POWER_ACTIVITY)] annotated absent
 
 # Where each connected cell pin's activity came from: the table (user), the
 # timer's propagation, a clock, a constant or the timer's default.
