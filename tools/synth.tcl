@@ -36,6 +36,20 @@ set_dont_use {
     SDFH* SDFL* FAx1_*
 }
 
+# Spare masters only
+# With SYNTH_ONLY_MASTERS set, every other cell is barred, so that the changed
+# cones can be counted against the spare cells of the base. A scan master in
+# the list is mapped as its non-scan twin. The macros and the clock gate stay
+# free because the RTL instantiates them.
+if {[info exists ::env(SYNTH_ONLY_MASTERS)] && [llength $::env(SYNTH_ONLY_MASTERS)] > 0} {
+    set free_cells {fakeram7_128x64 fakeram_256x64 ICGx1_ASAP7_75t_R}
+    foreach master $::env(SYNTH_ONLY_MASTERS) {
+        lappend free_cells [regsub {^SDFH} $master DFFHQN]
+    }
+    set_dont_use *
+    unset_dont_use $free_cells
+}
+
 # Each scan output gets a tie cell of its own, which the layout replaces by
 # the chain's last flop.
 set_tie_cells -per_port

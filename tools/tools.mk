@@ -50,6 +50,33 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha
 		>$(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(ECO_SYNTH_DIR)/synth.log || true
 
+# METAL SYNTHESIS
+# The patched copy once more, mapped onto the spare masters alone, which are
+# all RVT. The metal-only ECO takes its cones from this netlist.
+METAL_DIR := $(BUILD)/metal
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/anatase_mod.v
+METAL_SYNTH_VT := RVT
+# The masters and the tie cells of $(SPARE_SETTINGS), each list on one line or several
+spare_list = $(shell sed -n '/^set $(1) {/{:a;/}/!{N;ba;};s/^set $(1) {//;s/}.*//;p;}' $(SPARE_SETTINGS))
+SPARE_MASTERS = $(strip $(call spare_list,spare_masters) $(call spare_list,spare_ties))
+STAMP_FILES_metal_synth = $(addprefix $(ECO_SRC)/,design.json $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
+STAMP_VALUES_metal_synth = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(METAL_SYNTH_VT)" THREADS=$(THREADS) \
+	SPARE_MASTERS="$(SPARE_MASTERS)"
+
+$(STAMPS)/metal_synth.sha: $(ECO_DESIGN)
+
+# An empty list would give a synthesis over the whole library under the
+# metal folder's name, so it stops here.
+$(METAL_SYNTH_NETLIST): $(STAMPS)/metal_synth.sha
+	@test -n "$(SPARE_MASTERS)" || { echo "$(SPARE_SETTINGS) sets no spare_masters"; exit 1; }
+	rm -rf $(METAL_SYNTH_DIR)
+	mkdir -p $(METAL_SYNTH_DIR)
+	cd $(ECO_SRC) && MOD_PERIOD= SYNTH_ONLY_MASTERS="$(SPARE_MASTERS)" gatesyn $(CURDIR)/tools/synth.tcl \
+		$(CURDIR)/$(METAL_SYNTH_DIR) $(SKEW_TAPS) "$(METAL_SYNTH_VT)" $(THREADS) \
+		>$(CURDIR)/$(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(CURDIR)/$(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(METAL_SYNTH_DIR)/synth.log || true
+
 # LAYOUT
 # The layout stages in flow/layout.mk run their scripts as $(PNR) SCRIPT.
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
