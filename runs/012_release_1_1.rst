@@ -25,8 +25,9 @@ the locked limits and the locked testbench equal to the project's copies.
 The base and ECO DEFs were byte-identical to those of release run s006, and
 the compact DEF to that of run c002. The ECO's equivalence check proved its
 routed netlist equal to the patched RTL, and the own checks passed on all
-three layouts (floorplan, clock trees at SS, FF and TT in both modes, scan
-shift through the ten chains, four-state control outputs, SLVT share).
+three layouts (floorplan, clock trees at SS, FF and TT in both modes against
+80 ps at SS and 60 ps at TT and FF, scan shift through the ten chains,
+four-state control outputs, SLVT share).
 
 .. list-table::
    :header-rows: 1

@@ -29,8 +29,9 @@ locked files equal to the project's copies. The base, ECO and compact DEFs
 were byte-identical to those of release run s008, and the speed grade's to
 that of run f002. The own steps passed on all four layouts: four floorplan
 checks (the speed grade's with 1,248 pins and nine macros equal to the
-base's), 24 clock checks (SS, FF and TT in both modes), four scan shifts,
-eight four-state runs, four SLVT shares and the ECO's equivalence.
+base's), 24 clock checks (SS, FF and TT in both modes, 80 ps at SS, 60 ps at
+TT and FF), four scan shifts, eight four-state runs, four SLVT shares and the
+ECO's equivalence.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,10 @@ eight four-state runs, four SLVT shares and the ECO's equivalence.
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
+
+The speed grade's first layout met timing, so no register stage was added to
+the frozen RTL. Its 58.49 mW on the workload at SS was not yet held to a goal,
+since the fast limits gained their power goal only in release 1.3.
 
 ``make handoff HANDOFF_RUN=s009`` in the same clone then wrote the four
 hand-off folders with their manifests. The speed grade's manifest states

@@ -105,3 +105,14 @@ command's own gate-level check, the ECO script on the compact and speed grade
 layouts beyond the trials of runs e002, e003 and e004, our power estimate in
 the release run (it is not a sign-off step), and any fault of our own under
 ``[[fault]]``.
+
+After the release, later commits added this record, the README's status and
+notes in the plan, the design review and the run record Power recovery of the
+speed grade (the recovery tried on a routed database, and the logic's excess
+over the base restated). Only commit 00c4c89 changed code. It made the power
+estimate read the workload activity through the flow's own reader and set its
+wire values through the flow's procedure, in place of copies of both, and the
+reader now also returns the count of absent nets. The estimate reports were
+byte-identical on the speed grade (placement, global route and final stage)
+and on the base, all four DEFs rebuilt byte-identical, and an empty activity
+table still fails. The sign-off command was not run again.

@@ -1,18 +1,3 @@
-# POWER ESTIMATE BY CLASS
-# Power of one layout stage on the bench workload at SS, from the layout's own
-# timer: the stage's database with placement, global-route or extracted
-# parasitics, the function-mode SDC, and the activity of every net that the
-# synthesized netlist carries, counted by simulating that netlist over the
-# workload's steady window (scripts/power_activity). Nets that layout added
-# (buffers, the clock tree) take the activity that the timer propagates from
-# their drivers. The classes are those of the sign-off power check's
-# per-instance table read by cell type and instance name. It is an estimate for
-# judging a run before sign-off: each run record puts its total beside the
-# sign-off figure of the same layout.
-#
-# Environment: POWER_DB (database), POWER_PARASITICS (placement,
-# global_routing or a SPEF file), POWER_ACTIVITY (net activity table),
-# POWER_LIMITS (limits file with the stated macro power), POWER_REPORT (output).
 source [file join [file dirname [info script]] .. flow config.tcl]
 source $root/flow/common.tcl
 source $root/flow/config_route.tcl
@@ -54,7 +39,8 @@ switch -- $parasitics {
 }
 
 # STATED MACRO POWER
-# The limits file adds a figure to each macro instance (macro_mw.MASTER = mW).
+# The limits file gives a figure in mW per macro master (macro_mw.MASTER), which
+# is added to the timer's own macro power.
 set stated [dict create]
 set limits [open $::env(POWER_LIMITS)]
 foreach line [split [read $limits] \n] {
@@ -66,12 +52,11 @@ foreach master [list $table_macro $buffer_macro] {
 }
 
 # ACTIVITY
-# The flow's own reader: each net of the table sets its driver pin in this
-# database, and the timer carries the activity to the loads.
+# Only the driver pin of each net in the table is set, and the timer carries
+# the activity to the loads.
 lassign [read_workload_activity $::env(POWER_ACTIVITY)] annotated absent
 
-# Where each connected cell pin's activity came from: the table (user), the
-# timer's propagation, a clock, a constant or the timer's default.
+# Activity origin per pin
 set origins [dict create]
 set pins 0
 foreach inst [$block getInsts] {
@@ -85,7 +70,6 @@ foreach inst [$block getInsts] {
 }
 
 # CLASSES
-# Each instance joins one class by its master and name.
 proc power_class {inst} {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
