@@ -234,3 +234,50 @@ proc instance_area {insts} {
     }
     return $area
 }
+
+# SCAN CHAINS
+proc scan_outputs {net} {
+    lmap port [$net getBTerms] { if {[string match scan_out* [$port getName]]} { set port } else continue }
+}
+
+# Pins on the chain past a register output: scan inputs, and buffers whose
+# outputs lead only to scan inputs and scan outputs. A buffer that also feeds
+# logic or another port stays with the register's function, and the scan
+# inputs behind it move alone. Repair shares such buffers at 800 ps.
+proc scan_followers {net} {
+    set followers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm SI]} { lappend followers $iterm }
+        } elseif {[is_buffer $inst]} {
+            set output [lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0]
+            set downstream [$output getNet]
+            set loads [expr {[llength [$downstream getITerms]] - 1}]
+            set ports [llength [$downstream getBTerms]]
+            set chain_loads [llength [scan_followers $downstream]]
+            set chain_ports [llength [scan_outputs $downstream]]
+            if {$chain_loads == $loads && $chain_ports == $ports && $loads + $ports > 0} {
+                lappend followers $iterm
+            } else {
+                lappend followers {*}[scan_followers $downstream]
+            }
+        }
+    }
+    return $followers
+}
+
+# Register whose output reaches a register's scan input, through buffers
+proc chain_predecessor {inst} {
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        if {[is_flop $cell]} { return $cell }
+        if {![is_buffer $cell]} { return "" }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}

@@ -111,6 +111,13 @@ set scan_chains {
 set report_paths 20
 set slvt_limit 0.28
 
+# SPARE CELLS
+# None unless a layout's settings name groups (the base's flow/spares.tcl)
+set spare_groups {}
+set spare_grid {}
+set spare_clock mod_clk
+set spare_grid_margin 3.0
+
 # DERIVATIVE
 # A derivative layout of the same netlist names a file of the settings it changes.
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {

@@ -65,6 +65,34 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 foreach gate $table_gates { $gate setPlacementStatus PLACED }
 
+# SPARE REGISTERS
+# Each spare register goes back onto the leaf of the register before it in
+# its chain, where the tree builder has put it on another.
+set spares_moved 0
+set spare_registers [lmap inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![is_flop $inst]} continue
+    set inst
+}]
+foreach inst $spare_registers {
+    set peer [chain_predecessor $inst]
+    if {$peer eq ""} { fail "spare register [$inst getName] follows no register" }
+    set leaf [[$peer findITerm CLK] getNet]
+    set pin [$inst findITerm CLK]
+    set old_leaf [$pin getNet]
+    if {$old_leaf eq $leaf} continue
+    $pin disconnect
+    $pin connect $leaf
+    incr spares_moved
+    set driver [driver_of $old_leaf]
+    if {[llength [$old_leaf getITerms]] == 1 && $driver ne "" && [is_buffer [$driver getInst]]} {
+        set driver [$driver getInst]
+        puts "leaf buffer [$driver getName] left without sinks, removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_leaf
+    }
+}
+puts "spare registers moved to their chain predecessor's leaf: $spares_moved"
+
 # SRAMS ON THE TREE
 # A table macro goes back behind its own gate. The buffer macro, which sat on
 # the clock port, gets a clock buffer of its own at its pin, so that its 25 fF

@@ -22,7 +22,7 @@ $(ECO_PATCH): $(STAMPS)/eco_patch.sha
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --eco $(ECO_SYNTH_NETLIST) --routed $(LAYOUT_DIR)/6_final.v \
 		$(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-		--hold scan_en=0 --quiet 'scan_.*' --quiet mod_clk --quiet bus_clk --scan-output scan_out \
+		--hold scan_en=0 --quiet 'scan_.*' --quiet mod_clk --quiet bus_clk --scan-output scan_out --spare 'spare_.*' \
 		--out $@ | tee $(ECO_DIR)/patch.log
 
 $(ECO_LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/$(ECO_STAMP)_eco.sha

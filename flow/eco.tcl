@@ -20,38 +20,7 @@ source $patch_file
 puts "patch: [llength $eco_cells] cells, [llength $eco_connections] connections,\
     [llength $eco_removed_registers] registers removed, [llength $eco_swept] cells swept"
 
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { fail "no instance $name" }
-    return $inst
-}
-
-proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { fail "no net $name" }
-    return $net
-}
-
-# Nets whose pins change lose their wires before the incremental route
 set touched_nets {}
-proc touch {net} {
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched_nets [$net getName] 1 }
-}
-
-proc move_pin {iterm net} {
-    touch [$iterm getNet]
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect $net
-    touch $net
-}
-
-proc move_port {bterm net} {
-    touch [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $net
-    touch $net
-}
-
 global_route -start_incremental
 
 # REMOVED REGISTERS
@@ -270,38 +239,6 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc scan_outputs {net} {
-    lmap port [$net getBTerms] { if {[string match scan_out* [$port getName]]} { set port } else continue }
-}
-
-# Pins on the chain past a register output: scan inputs, and buffers whose
-# outputs lead only to scan inputs and scan outputs. A buffer that also feeds
-# logic or another port stays with the register's function, and the scan
-# inputs behind it move alone. Repair shares such buffers at 800 ps.
-proc scan_followers {net} {
-    set followers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_flop $inst]} {
-            if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm SI]} { lappend followers $iterm }
-        } elseif {[is_buffer $inst]} {
-            set output [lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0]
-            set downstream [$output getNet]
-            set loads [expr {[llength [$downstream getITerms]] - 1}]
-            set ports [llength [$downstream getBTerms]]
-            set chain_loads [llength [scan_followers $downstream]]
-            set chain_ports [llength [scan_outputs $downstream]]
-            if {$chain_loads == $loads && $chain_ports == $ports && $loads + $ports > 0} {
-                lappend followers $iterm
-            } else {
-                lappend followers {*}[scan_followers $downstream]
-            }
-        }
-    }
-    return $followers
-}
-
 set peers [lmap name $eco_clock_peers { find_inst $name }]
 foreach name $eco_new_registers {
     set inst [find_inst $name]
@@ -330,16 +267,7 @@ foreach name $eco_new_registers {
 
 # ROUTING
 global_connect
-foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "nets to reroute: [dict size $touched_nets]"
-set report [open $results_dir/reports/eco_nets.txt w]
-puts $report [join [lsort [dict keys $touched_nets]] \n]
-close $report
+release_touched_nets $results_dir/reports/eco_nets.txt
 
 global_route -end_incremental -congestion_report_file $results_dir/reports/eco_congestion.rpt
 filler_placement $fill_masters

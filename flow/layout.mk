@@ -5,7 +5,8 @@ LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-LAYOUT_SETTINGS ?=
+# The base's own settings add its spare cells.
+LAYOUT_SETTINGS ?= flow/spares.tcl
 PLACED_DEF ?= $(LAYOUT_DIR)/3_3_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_place.v
 # A layout with power recovery names the workload's activity table
@@ -32,7 +33,8 @@ STAMP_FILES_$(LAYOUT_STAMP)_floorplan = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT
 STAMP_FILES_$(LAYOUT_STAMP)_pdn = $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) flow/pdn.tcl
 STAMP_FILES_$(LAYOUT_STAMP)_global_place = $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/global_place.tcl
 STAMP_FILES_$(LAYOUT_STAMP)_scan_chains = $(LAYOUT_DIR)/3_1_gpl.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl
-STAMP_FILES_$(LAYOUT_STAMP)_place = $(LAYOUT_DIR)/3_2_scan.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/place.tcl
+STAMP_FILES_$(LAYOUT_STAMP)_place = $(LAYOUT_DIR)/3_2_scan.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/place.tcl \
+	flow/spare_cells.tcl
 STAMP_FILES_$(LAYOUT_STAMP)_place_report = $(LAYOUT_DIR)/3_3_place.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/report.tcl
 # A speed grade's period (MOD_PERIOD, ps) reaches every stage through the SDC.
 LAYOUT_VALUES = $(if $(MOD_PERIOD),MOD_PERIOD=$(MOD_PERIOD))

@@ -49,7 +49,19 @@ global_placement -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+
+# SPARE CELLS
+# Spares join after repair, so that no repair sizes or buffers them, and are
+# fixed once legal.
+if {[llength $spare_groups]} {
+    source $root/flow/spare_cells.tcl
+    set spares [create_spares [spare_aims]]
+}
 detailed_placement
+if {[llength $spare_groups]} {
+    hook_up_spares $spares
+    fix_spares
+}
 if {[catch {check_placement -verbose -report_file_name $results_dir/3_3_place_faults.rpt} message]} {
     fail "placement is illegal: $message"
 }

@@ -221,3 +221,49 @@ proc read_routed_corner {corner def_file spef_file} {
     read_def $def_file
     read_spef $spef_file
 }
+
+# ECO EDITS
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { fail "no instance $name" }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { fail "no net $name" }
+    return $net
+}
+
+# Nets whose pins change lose their wires before the incremental route, so
+# every move is noted in touched_nets.
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched_nets [$net getName] 1 }
+}
+
+proc move_pin {iterm net} {
+    touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    touch $net
+}
+
+proc move_port {bterm net} {
+    touch [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    touch $net
+}
+
+proc release_touched_nets {report} {
+    foreach name [dict keys $::touched_nets] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "nets to reroute: [dict size $::touched_nets]"
+    set file [open $report w]
+    puts $file [join [lsort [dict keys $::touched_nets]] \n]
+    close $file
+}

@@ -57,3 +57,22 @@ xcheck-netlist: $(CHECK_NETLIST) $(CELL_MODELS)
 # SLVT SHARE
 slvt-share: $(CHECK_DEF)
 	scripts/slvt_share.py $(CHECK_DEF) --limit $(SLVT_LIMIT_PCT)
+
+# SPARE CHECK
+# The spares of a layout with spare settings. A metal-only revision sets
+# SPARE_USE=allowed, and the log lists the spares that it takes.
+SPARE_DESIGN ?= $(LAYOUT_DIR)/6_final.odb
+SPARE_USE ?=
+
+.PHONY: spare-check spare-check-placed
+spare-check: $(SPARE_DESIGN)
+	mkdir -p $(LAYOUT_LOGS)
+	CHECK_DESIGN=$(SPARE_DESIGN) SPARE_USE=$(SPARE_USE) $(LAYOUT_ENV) $(PNR) scripts/spare_check.tcl \
+		>$(LAYOUT_LOGS)/spare_check.log 2>&1; status=$$?; \
+		sed -n '/^group /,$$p' $(LAYOUT_LOGS)/spare_check.log | grep -v '^\['; \
+		grep -q '^SPARE CHECK PASSED' $(LAYOUT_LOGS)/spare_check.log || { status=1; \
+			grep -q '^group ' $(LAYOUT_LOGS)/spare_check.log || grep -E '^(FAIL|Error)' $(LAYOUT_LOGS)/spare_check.log; }; \
+		exit $$status
+
+spare-check-placed: $(LAYOUT_DIR)/3_3_place.odb
+	$(MAKE) --no-print-directory spare-check SPARE_DESIGN=$(LAYOUT_DIR)/3_3_place.odb

@@ -268,6 +268,8 @@ def main():
     parser.add_argument("--scan-output", action="append", default=[],
                         help="output ports that the layout's scan chains drive")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="routed cells (regular expressions) held in reserve, which the patch leaves alone")
     args = parser.parse_args()
 
     library = Library(args.liberty, args.lef)
@@ -293,8 +295,9 @@ def main():
     # An input is rewired when its word differs, or when its cone reaches a
     # register that only one of the two designs has, since a word can miss a
     # rare term such as a comparator.
+    spares = {name for name in routed.cells if any(re.fullmatch(pattern, name) for pattern in args.spare)}
     removed_registers = sorted(name for name in routed.cells
-                               if routed.kind(name) == "register" and name not in eco.cells)
+                               if routed.kind(name) == "register" and name not in eco.cells and name not in spares)
     new_registers = sorted(name for name in eco.cells
                            if eco.kind(name) == "register" and name not in routed.cells)
     eco_reach = reaching(eco, {eco.cells[name][1]["QN"] for name in new_registers})
@@ -379,7 +382,8 @@ def main():
     # SWEEP
     # Cells whose outputs reach no live load once the patch is in. Buffers on
     # the chain past a removed register feed a scan input and stay, since the
-    # ECO stage bridges the chain through them.
+    # ECO stage bridges the chain through them. So do buffers into a removed
+    # register's scan input, which the bridge then takes as its source.
     rewired_pins = {(name, pin) for name, pin, _ in rewired}
     used = {net for _, _, net in connections}
     removed = set(removed_registers)
@@ -387,13 +391,15 @@ def main():
     while changed:
         changed = False
         for name, (master, pins) in routed.cells.items():
-            if name in removed or routed.kind(name) != "logic":
+            if name in removed or name in spares or routed.kind(name) != "logic":
                 continue
             outputs = [net for pin, net in pins.items() if pin in library.outputs[master]]
             live = any(net in routed.outputs or net in used for net in outputs)
             for net in outputs:
                 for load, pin in routed.loads.get(net, []):
                     if load not in removed and (load, pin) not in rewired_pins:
+                        live = True
+                    if load in removed_registers and pin == "SI":
                         live = True
             if outputs and not live:
                 removed.add(name)
