@@ -58,6 +58,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 include tools/tools.mk
 include flow/layout.mk
 include flow/eco.mk
+include flow/metal.mk
 include flow/compact.mk
 include flow/fast.mk
 include tools/checks_tools.mk
@@ -194,14 +195,20 @@ eco-bench: $(ECO_DESIGN)
 
 # Every layout's steps run in turn, each on the routed netlist and DEF of its
 # own layout, and every step runs whatever failed before it.
-SIGNOFF_LAYOUTS := base eco compact fast
-LAYOUT_STEPS_base := $(SIGNOFF_STEPS)
+# The metal revision is signed off on its own configuration too, with the
+# spare check listing the spares that it uses.
+METAL_SIGNOFF_STEPS := metal-sign-off-run metal-eq $(addprefix metal-,check-floorplan clock-report scan-shift xcheck \
+	slvt-share spare-check)
+
+SIGNOFF_LAYOUTS := base eco metal compact fast
+LAYOUT_STEPS_base := $(SIGNOFF_STEPS) spare-check
 LAYOUT_STEPS_eco := $(ECO_SIGNOFF_STEPS)
+LAYOUT_STEPS_metal := $(METAL_SIGNOFF_STEPS)
 LAYOUT_STEPS_compact := $(addprefix compact-,$(SIGNOFF_STEPS))
 LAYOUT_STEPS_fast := $(addprefix fast-,$(SIGNOFF_STEPS))
 ALL_SIGNOFF_STEPS := $(foreach layout,$(SIGNOFF_LAYOUTS),$(LAYOUT_STEPS_$(layout)))
 
-signoff: gds eco-gds compact-gds fast-gds
+signoff: gds eco-gds metal-gds compact-gds fast-gds
 	@failed=""; for step in $(ALL_SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step CHECK_STAGE=final || failed="$$failed $$step"; \
 	done; \
@@ -218,8 +225,8 @@ tools:
 
 # CI
 # The steps run in order and the first failure stops the run.
-CI_STEPS := tools model-test bench place eq early check-floorplan eco-bench eco-eq-synth \
-	compact-place compact-eq compact-early compact-check-floorplan fast-place fast-eq fast-early fast-check-floorplan
+CI_STEPS := tools model-test bench place eq early check-floorplan spare-check-placed eco-bench eco-eq-synth \
+	metal-spare-count compact-place compact-eq compact-early compact-check-floorplan fast-place fast-eq fast-early fast-check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \

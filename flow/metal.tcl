@@ -1,0 +1,212 @@
+source [file join [file dirname [info script]] config.tcl]
+source $root/flow/common.tcl
+source $root/flow/config_route.tcl
+source $root/flow/route_common.tcl
+set_thread_count $route_threads
+
+read_corners
+read_db [file normalize $::env(ECO_BASE)]
+read_built_constraints
+set_layout_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $results_dir/reports
+set block [ord::get_db_block]
+
+source [file normalize $::env(ECO_PATCH)]
+puts "patch: [llength $eco_cells] cells, [llength $eco_connections] connections,\
+    [llength $eco_removed_registers] registers left over, [llength $eco_swept] cells left without a load"
+
+set touched_nets {}
+global_route -start_incremental
+
+# The base holds its tie nets against repair, and the change moves pins on them.
+foreach net [$block getNets] {
+    if {[regexp {^spare_\w+_(lo|hi)$} [$net getName]]} { $net setDoNotTouch 0 }
+}
+
+# SPARES
+# A spare is free while every input sits on a tie net of its group and its
+# output drives nothing.
+proc tie_net {net} {
+    expr {$net ne "NULL" && [regexp {^spare_\w+_(lo|hi)$} [$net getName]]}
+}
+
+set free [dict create]
+set low_ties {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $spare_ties 0]} {
+        lappend low_ties [list [[$inst findITerm L] getNet] {*}[centre $inst]]
+        continue
+    }
+    if {$master in $spare_ties} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && ![tie_net $net]} { set used 1 }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![is_flop $inst] && [llength [$net getITerms]] > 1} { set used 1 }
+    }
+    if {!$used} { dict lappend free $master $inst }
+}
+if {![llength $low_ties]} { fail "the base has no spare cells" }
+dict for {master insts} $free { puts "free spares: [llength $insts] $master" }
+
+proc nearest_low {inst} {
+    lassign [centre $inst] x y
+    set best ""
+    foreach tie $::low_ties {
+        lassign $tie net tx ty
+        set gap [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# LEFT-OVER CELLS
+# The old swap registers stay on their leaves and chains with D tied low, and
+# cells that the change leaves without a load keep their places with their
+# inputs on the nearest tie-low net.
+foreach name $eco_removed_registers {
+    set inst [find_inst $name]
+    move_pin [$inst findITerm D] [nearest_low $inst]
+}
+foreach name $eco_swept {
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { move_pin $iterm [nearest_low $inst] }
+    }
+}
+
+# AIMS
+# Each cell of the patch aims at the mean of the centres of the nets that it
+# joins, over the placed pins that stay and, in a few rounds, over the other
+# patch cells' aims.
+set leaving [dict create]
+foreach name [concat $eco_removed_registers $eco_swept] { dict set leaving $name 1 }
+set patch_master [dict create]
+foreach cell $eco_cells { dict set patch_master {*}$cell }
+set cell_nets [dict create]
+set net_cells [dict create]
+foreach connection $eco_connections {
+    lassign $connection cell pin net
+    dict lappend cell_nets $cell $net
+    dict lappend net_cells $net $cell
+}
+
+proc placed_span {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} { return {} }
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $::leaving [$inst getName]] || [tie_net [$iterm getNet]]} continue
+        lappend points [centre $inst]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+set aims [dict create]
+for {set round 0} {$round < 8} {incr round} {
+    dict for {cell nets} $cell_nets {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach net [lsort -unique $nets] {
+            set points [placed_span $net]
+            foreach other [dict get $net_cells $net] {
+                if {$other ne $cell && [dict exists $aims $other]} { lappend points [dict get $aims $other] }
+            }
+            if {![llength $points]} continue
+            set xs [lmap point $points { lindex $point 0 }]
+            set ys [lmap point $points { lindex $point 1 }]
+            set sum_x [expr {$sum_x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+            set sum_y [expr {$sum_y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+            incr count
+        }
+        if {$count} { dict set aims $cell [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+}
+
+# MAPPING
+# Registers take their spares first, as they are the fewest. Each cell takes
+# the free spare of its master nearest to its aim.
+set spare_of [dict create]
+set order [concat $eco_new_registers [lmap cell $eco_cells {
+    if {[lindex $cell 0] in $eco_new_registers} continue
+    lindex $cell 0
+}]]
+set report [open $results_dir/reports/metal_spares.txt w]
+foreach cell $order {
+    set master [dict get $patch_master $cell]
+    if {![dict exists $aims $cell]} { fail "patch cell $cell has no placed neighbour" }
+    lassign [dict get $aims $cell] aim_x aim_y
+    set candidates [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
+    set best ""
+    foreach inst $candidates index [lsearch -all $candidates *] {
+        lassign [centre $inst] x y
+        set gap [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $index
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} { fail "no free spare $master left for $cell" }
+    set inst [lindex $candidates $best]
+    dict set free $master [lreplace $candidates $best $best]
+    dict set spare_of $cell $inst
+    $inst setDoNotTouch 0
+    set line [format "%-28s %-22s for %-40s %6.2f um from its aim" [$inst getName] $master $cell [microns $best_gap]]
+    puts "spare $line"
+    puts $report $line
+}
+close $report
+
+# CONNECTIONS
+# A new register keeps its spare's output net, which already continues its
+# chain, and the patch's net for that output is taken as that net.
+set net_alias [dict create]
+foreach name $eco_new_registers {
+    foreach connection $eco_connections {
+        lassign $connection cell pin net
+        if {$cell eq $name && $pin eq "QN"} {
+            dict set net_alias $net [[[dict get $spare_of $name] findITerm QN] getNet]
+        }
+    }
+}
+foreach name $eco_new_nets {
+    if {[dict exists $net_alias $name]} continue
+    if {[$block findNet $name] ne "NULL"} { fail "net $name exists already" }
+    odb::dbNet_create $block $name
+}
+foreach connection $eco_connections {
+    lassign $connection cell pin net_name
+    if {[dict exists $net_alias $net_name] && $cell in $eco_new_registers && $pin eq "QN"} continue
+    set inst [expr {[dict exists $spare_of $cell] ? [dict get $spare_of $cell] : [find_inst $cell]}]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { fail "no pin [$inst getName]/$pin" }
+    set net [expr {[dict exists $net_alias $net_name] ? [dict get $net_alias $net_name] : [find_net $net_name]}]
+    move_pin $iterm $net
+}
+
+# ROUTING
+# Only the nets whose pins changed lose their wires. No cell moves, so the
+# rows keep their fill.
+release_touched_nets $results_dir/reports/metal_nets.txt
+global_route -end_incremental -congestion_report_file $results_dir/reports/metal_congestion.rpt
+check_legal_placement metal
+
+estimate_parasitics -global_routing
+report_clock_slacks metal
+
+route_in_detail metal
+write_db $results_dir/5_2_route.odb
