@@ -198,6 +198,70 @@ foreach connection $eco_connections {
     move_pin $iterm $net
 }
 
+# CHANGED ENDPOINTS
+# The data inputs of the spare registers taken and the register pins that the
+# patch moved, timed at SS for setup and at FF for hold.
+set endpoints {}
+foreach name $eco_new_registers { lappend endpoints [[dict get $spare_of $name] findITerm D] }
+foreach connection $eco_connections {
+    lassign $connection cell pin net_name
+    if {[dict exists $spare_of $cell]} continue
+    set inst [find_inst $cell]
+    if {[is_flop $inst]} { lappend endpoints [$inst findITerm $pin] }
+}
+
+proc endpoint_slacks {stage} {
+    set worst_setup Inf
+    set worst_hold Inf
+    set short {}
+    foreach iterm $::endpoints {
+        set pin [get_pins [string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        set worst_setup [expr {min($worst_setup, $setup)}]
+        set worst_hold [expr {min($worst_hold, $hold)}]
+        if {$hold < $::hold_margin} { lappend short $iterm }
+    }
+    puts [format "changed endpoints at %s: %d, worst setup %.1f ps, worst hold %.1f ps, %d under the hold margin" \
+        $stage [llength $::endpoints] $worst_setup $worst_hold [llength $short]]
+    return $short
+}
+
+# HOLD
+# A changed endpoint under the hold margin gets a free spare delay cell, or a
+# spare buffer, in front of it, nearest first. No other cell may serve.
+estimate_parasitics -placement
+set delay_masters {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+for {set round 0} {$round < 3} {incr round} {
+    set short [endpoint_slacks placement]
+    if {![llength $short]} break
+    foreach iterm $short {
+        lassign [centre [$iterm getInst]] x y
+        set best ""
+        foreach master $delay_masters {
+            foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+                lassign [centre $inst] sx sy
+                set gap [expr {abs($sx - $x) + abs($sy - $y)}]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $inst
+                    set best_gap $gap
+                    set best_master $master
+                }
+            }
+        }
+        if {$best eq ""} { fail "no free spare delay cell for [[$iterm getInst] getName]" }
+        dict set free $best_master [lsearch -all -inline -not -exact [dict get $free $best_master] $best]
+        $best setDoNotTouch 0
+        set delayed [odb::dbNet_create $block [$best getName]_hold]
+        move_pin [$best findITerm A] [$iterm getNet]
+        move_pin [$best findITerm Y] $delayed
+        move_pin $iterm $delayed
+        puts [format "hold: %s before %s/%s, %.2f um away" [$best getName] [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [microns $best_gap]]
+    }
+    estimate_parasitics -placement
+}
+
 # ROUTING
 # Only the nets whose pins changed lose their wires. No cell moves, so the
 # rows keep their fill.
@@ -207,6 +271,7 @@ check_legal_placement metal
 
 estimate_parasitics -global_routing
 report_clock_slacks metal
+if {[llength [endpoint_slacks "global route"]]} { fail "changed endpoints under the hold margin after repair" }
 
 route_in_detail metal
 write_db $results_dir/5_2_route.odb
