@@ -16,7 +16,9 @@ testbench, which CI runs on the patched RTL. R15, from a review of release
 1.0, R16 and R17, from a review of the compact derivative's plan, and R18 to
 R20, from a review of release 1.1, need routed layouts and are covered
 outside CI, as are S1 to S3 from the review of the speed grade's plan and R21
-to R24 from a review of release 1.2.
+to R24 from a review of release 1.2. M1 to M4 come from a review of the plan's
+section on spare cells and the metal-only ECO, and are covered by the metal
+revision's runs and, for M1, by CI.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +278,40 @@ to R24 from a review of release 1.2.
        estimate until trial synthesis, and every tap serves the
        fractional-delay response, so the rule stands.
      - +test=frame, for the latency effect as in R2
+   * - M1
+     - Spares: half of the planned mix could not be built or mapped. The kit
+       has no MUX2, the cone was counted from a synthesis over the whole
+       library, and most of the new registers load on an enable behind a
+       QN-only scan register.
+     - serious
+     - The spare masters are named from the kit (plan, Spare cells and the
+       metal-only ECO). The patched RTL is synthesized onto those masters
+       alone, and the groups hold at least twice the cone count of each
+       master (90 cells, 14 of them registers).
+     - ``make metal-spare-count`` in CI, seen failing on settings with too
+       few spares; the spares used by master in the metal revision's run
+       record
+   * - M2
+     - Spares: the plan's ECO readiness section disagreed with the signed-off
+       ECO, so a metal revision sized from one and proved against the other
+       would fail.
+     - serious
+     - The metal revision is exactly the ECO revision's patched RTL, proved
+       equal to the same synthesis and run on the same testbench.
+     - the metal sign-off's equiv, rtl and bench checks, ``make metal-eq``
+   * - M3
+     - Spares: a spare register could be clocked by one clock and chained
+       with the other.
+     - moderate
+     - Each spare register joins the chain of the same ``mod_clk`` register
+       whose leaf it takes, right after it, and the grid stays out of the
+       ``bus_clk`` bands.
+     - ``make spare-check`` (seen failing on a register moved to another
+       leaf and behind a gated register), ``make scan-shift``, the base
+       sign-off's crossings and hold checks
+   * - M4
+     - Spares: the ECO would reroute on M1, which the kit's RC times almost
+       without load.
+     - minor
+     - The metal stage routes on M2 to M7 as the base does.
+     - the metal sign-off's routing layers check

@@ -395,6 +395,202 @@ ingest, buffer and configuration area that feeds it, so the fence took none of
 it. Macros, pins, the clock buffers and gates and the grid stay as they were,
 and the ECO may add or resize at most 200 cells and move at most 500.
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+The seamless roll-off change still waits for the customer's approval. With
+spare cells in the base, the base layers can go to the fab now, and the change
+costs only metal and via masks once approved. The spares are also the block's
+reserve for any later fix. A third revision of the base, ``metal``, builds the
+ECO revision's patched RTL from the base's own cells and new wires alone, on
+the base's routed database. No RTL changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Configuration
+     - Content
+   * - base
+     - ``signoff/anatase_mod.toml``
+     - the frozen RTL (commit 7b45ba0) with spare cells placed, tied off and
+       routed
+   * - eco
+     - ``signoff/anatase_mod_eco.toml``
+     - the all-layer ECO stage, unchanged in method, on the new base's routed
+       database
+   * - metal
+     - ``signoff/anatase_mod_metal.toml``
+     - the same patched RTL and testbench as eco, from the base's cells and
+       wires, with every cell's master, place and orientation kept
+   * - compact, fast
+     - as before
+     - no spares, DEFs unchanged
+
+Spare masters
+~~~~~~~~~~~~~
+
+The spares come from the kit's RVT library: the design's scan register
+(SDFHx1), INVx1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XNOR2x1, BUFx2 and the
+HB1xp67 hold delay cell, with TIELOx1 and TIEHIx1 cells. NAND, NOR and the
+22 gates build any function in two levels, XNOR serves the comparators and
+counters that a fix usually touches, and the buffer and delay cell serve hold.
+The kit has no MUX2, so a select takes an OAI22 or AOI22 and an inverter.
+
+The count comes from the change itself. The patched RTL was synthesized again
+with every cell outside the spare set barred (``SYNTH_ONLY_MASTERS``, make
+``build/metal/synth/anatase_mod.v``), and the ECO patch generator cut the new
+and changed registers' cones out of that netlist down to nets that the base
+already carries. The cones take 90 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Cone
+     - Spares
+   * - SDFHx1 (registers)
+     - 14
+     - 42
+   * - NAND2x1
+     - 24
+     - 62
+   * - NOR2x1
+     - 24
+     - 62
+   * - OAI22x1
+     - 10
+     - 21
+   * - INVx1
+     - 9
+     - 32
+   * - XNOR2x1
+     - 9
+     - 20
+   * - AOI22x1, BUFx2, HB1xp67
+     - 0
+     - 10, 8, 28
+
+The whole-library synthesis of run e001 gave 68 cells, 12 of their masters
+outside the spare set, so the spare mix is sized from this count and not from
+e001's. The groups together hold at least twice the cone count of every
+master, and the grid adds a reserve. ``make metal-spare-count`` repeats the
+synthesis and the count on the placed base in CI and fails when a master falls
+under twice its cone count.
+
+Places
+~~~~~~
+
+The groups follow the change's data flow. Run e001's cells landed west of the
+table rows in the ingest, buffer-control and configuration area, and beside the
+bank select between the rows. Each group is placed at the median of the
+placed registers that its patterns name, and the cone cells were shared out by
+where e001's cells landed (about half at the buffer control, a quarter at the
+ingest, a fifth at the configuration registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Aim (registers named)
+     - Registers, gates
+   * - ingest
+     - ``u_ingest`` hold and port status, ``u_config`` swap and register
+       commands
+     - 4, 47
+   * - buffer
+     - ``u_ebuf.frame_flags``
+     - 16, 86
+   * - config
+     - ``u_config.table_write`` and ``table_entry``
+     - 8, 40
+   * - bank
+     - ``u_bank`` (beside the bank select's fence)
+     - 2, 22
+   * - grid, 12 points
+     - every 40 x 25 um over the standard-cell area, off the macros, the bus
+       bands and the bank select
+     - 1 and 4 a point
+
+.. image:: ../runs/018_spare_groups.png
+   :width: 600
+   :alt: the base with its spare groups: ingest red, buffer blue, config green, bank orange, grid purple
+
+The spares join after placement repair, are legalized with the rest, and are
+then fixed, so the tree builder, repair and the later legalizations leave them
+where they are. The logic spares and the tie cells are also held against
+sizing, and so are the tie nets, because repair otherwise buffered the buffer
+group's tie-low net (about 200 pins) for the slew of its wire (run b001).
+The spare registers stay free, since the tree builder cannot take a held
+register.
+
+Every spare input is on its group's tie-low net. Each spare register takes
+the clock net and scan enable of the nearest free-running ``mod_clk`` register
+that no other spare follows and joins that register's chain right after it
+(M3). The tree is built with the spares as sinks; where the tree builder puts
+a spare on another leaf than its predecessor's, the spare moves back to the
+predecessor's leaf, and a leaf left without sinks loses its buffer (one in
+run b002, which the ECO would otherwise have swept).
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.3
+     - With spares
+   * - Cells placed (spares and ties)
+     - 50,318
+     - 50,278 (317)
+   * - Spare cell area
+     - 
+     - 39.2 um2, 0.19% of the core
+   * - ``mod_clk`` sinks
+     - 4,848
+     - 4,890
+   * - ``mod_clk`` chain lengths
+     - 605 each
+     - 605 to 627 (chain 5 takes 22 spares)
+
+The spares add leakage and a few clock sinks. Power and timing of the base
+with spares are in the run record Spare cells and the metal-only revision.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The metal stage (``flow/metal.tcl``) starts from the base's routed database
+and reads the patch that the ECO patch generator writes from the spare-master
+synthesis. It works as follows:
+
+* The two registers of the old swap pipeline stay on their leaves and chains
+  with D on the nearest tie-low net. The cells that the change leaves without
+  a load keep their places with their inputs on tie-low nets.
+* Each cone cell aims at the centre of the nets that it joins, and takes the
+  free spare of its master nearest to that aim. Registers go first. A new
+  register keeps its spare's output net, which already continues its chain.
+* Changed endpoints under the hold margin get a free spare delay cell or
+  buffer in front of them. No other cell may serve.
+* Only the nets whose pins changed lose their wires and are routed again, on
+  M2 to M7 as in the base (M4). The kit's RC gives M1 almost no capacitance,
+  so wires there would be timed without load.
+* Fill, taps and every cell keep their master, place and orientation.
+
+Each limit is met as in the base. Setup at SS and hold at FF are judged on
+the changed endpoints before and after global routing, and by sign-off in
+both modes. Port budgets, slew, capacitance, IR drop and the clock tree are
+the base's, since no port path, supply or clock net changes. The metal
+revision's configuration keeps ports, pins, pin order, outline, clock tree
+and base layers, freezes V7 to M9, and sets goals of zero cells added,
+resized and moved. It is proved equal to the ECO revision's synthesis and
+runs the ECO testbench. The spare check lists the spares that it takes by
+master.
+
+A path of the change that the spares near its aim cannot meet is mended by
+placing the spares better in the base, which stays open until release 1.4,
+and never by new cells in the metal revision.
+
 Compact derivative
 ------------------
 

@@ -76,3 +76,12 @@ spare-check: $(SPARE_DESIGN)
 
 spare-check-placed: $(LAYOUT_DIR)/3_3_place.odb
 	$(MAKE) --no-print-directory spare-check SPARE_DESIGN=$(LAYOUT_DIR)/3_3_place.odb
+
+# SPARE MAP
+# The layout's macros, regions and cells, with each spare group drawn as a box
+# in its own colour.
+$(LAYOUT_DIR)/spares.png: $(LAYOUT_DIR)/6_final.def scripts/spare_map.py scripts/indexed_png.py
+	python3 scripts/spare_map.py --def $< $(addprefix --lef ,$(GDS_LEFS)) --out $@
+
+.PHONY: spare-map
+spare-map: $(LAYOUT_DIR)/spares.png
