@@ -78,3 +78,11 @@ handoff: metal-handoff
 .PHONY: metal-eq
 metal-eq: $(METAL_LAYOUT_DIR)/6_final.v FORCE
 	$(call eq_run,$(METAL_DIR)/eq,$(addprefix $(ECO_SRC)/,$(RTL_FILES)),$(METAL_LAYOUT_DIR)/6_final.v,$(ECO_SYNTH_DIR)/stages)
+
+# Each net whose wiring differs from the base's, with its length before and
+# after, and the metal and via layers that change, since each is a mask
+.PHONY: metal-changes
+metal-changes: $(METAL_LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.def scripts/metal_changes.py
+	python3 scripts/metal_changes.py --base $(LAYOUT_DIR)/6_final.def --revision $(METAL_LAYOUT_DIR)/6_final.def \
+		>$(METAL_LAYOUT_DIR)/reports/metal_changes.txt
+	tail -n 3 $(METAL_LAYOUT_DIR)/reports/metal_changes.txt
