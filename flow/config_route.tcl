@@ -13,6 +13,7 @@ set clock_cluster_diameter 30        ;# um
 set table_gate_master ICGx5_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 60              ;# ps at SS, macro clock pins ahead of the flops' mean
+set macro_hook_slew Inf              ;# ps at SS, placement estimate, at a table gate's clock input
 
 # CLOCK CHECK
 set clock_slew_limits {SS 77 TT 60 FF 60}  ;# ps, setup budget at SS and hold budget at FF (plan, Clock trees)

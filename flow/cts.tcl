@@ -158,6 +158,7 @@ detailed_placement
 # with few buffers, and hold out of them keeps about 100 ps. The pin that
 # joins the tree (the gate's or the buffer's input) moves up the tree one
 # buffer at a time until the macro leads the flops' mean by macro_clock_lead.
+# A move that would take the slew at the pin over macro_hook_slew is undone.
 estimate_parasitics -placement
 proc timing_pin {pin} {
     get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
@@ -182,15 +183,23 @@ dict for {inst hook} $hooks {
     while {[get_property $pin arrival_max_rise] > $target} {
         set driver [driver_of [$hook getNet]]
         if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        set lower [$hook getNet]
         set upper [[[$driver getInst] findITerm A] getNet]
         set owner [$hook getInst]
         set kept [$owner isDoNotTouch]
         $owner setDoNotTouch 0
         $hook disconnect
         $hook connect $upper
+        estimate_parasitics -placement
+        if {[get_property [timing_pin $hook] slew_max] > $macro_hook_slew} {
+            $hook disconnect
+            $hook connect $lower
+            $owner setDoNotTouch $kept
+            estimate_parasitics -placement
+            break
+        }
         $owner setDoNotTouch $kept
         incr levels
-        estimate_parasitics -placement
     }
     puts [format "%s: clock at %.1f ps against a flop mean of %.1f ps at SS, %d levels up" [$inst getName] \
         [get_property $pin arrival_max_rise] [dict get $flop_means $clock] $levels]

@@ -34,3 +34,11 @@ set spare_grid {
         SDFHx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
     }
 }
+
+# CLOCK TREE
+# With the spares as sinks the tree builder hung seven table gates on one
+# trunk net, which read 89 ps of slew at their clock inputs at SS from the
+# placement and 60.4 ps at TT once routed, over the clock check's 60 ps
+# (release 1.3: 76 and 58.3 ps). A gate's hook stops below a net that passes
+# 80 ps there.
+set macro_hook_slew 80
