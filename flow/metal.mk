@@ -74,10 +74,19 @@ metal-handoff: metal-route
 
 handoff: metal-handoff
 
-# The routed netlist against the same patched RTL as the ECO revision
+# The routed netlist against the same patched RTL as the ECO revision. The
+# new registers keep their spares' instance names, under which the checker
+# finds no partner for them, so a copy of the netlist takes the register
+# names from the metal stage's list of the spares it used.
+METAL_EQ_NETLIST := $(METAL_DIR)/eq_netlist.v
+
+$(METAL_EQ_NETLIST): $(METAL_LAYOUT_DIR)/6_final.v $(METAL_LAYOUT_DIR)/5_2_route.odb scripts/rename_instances
+	python3 scripts/rename_instances $< --map $(METAL_LAYOUT_DIR)/reports/metal_spares.txt >$@.part
+	mv $@.part $@
+
 .PHONY: metal-eq
-metal-eq: $(METAL_LAYOUT_DIR)/6_final.v FORCE
-	$(call eq_run,$(METAL_DIR)/eq,$(addprefix $(ECO_SRC)/,$(RTL_FILES)),$(METAL_LAYOUT_DIR)/6_final.v,$(ECO_SYNTH_DIR)/stages)
+metal-eq: $(METAL_EQ_NETLIST) FORCE
+	$(call eq_run,$(METAL_DIR)/eq,$(addprefix $(ECO_SRC)/,$(RTL_FILES)),$(METAL_EQ_NETLIST),$(ECO_SYNTH_DIR)/stages)
 
 # Each net whose wiring differs from the base's, with its length before and
 # after, and the metal and via layers that change, since each is a mask
