@@ -202,6 +202,63 @@ swaps the banks.
      - passed
      - passed
 
+Spare cells and the metal revision
+----------------------------------
+
+From release 1.4 the base carries 285 spare cells and 32 tie cells (39.2 um2),
+so that its base layers can go to the fab before a functional change is
+decided. A change then costs metal and via masks only. The spares are RVT
+cells of the kit: 42 scan registers (SDFHx1) and INVx1, NAND2x1, NOR2x1,
+AOI22x1, OAI22x1, XNOR2x1, BUFx2 and HB1xp67 cells. Instances are named
+``spare_GROUP_N``, with a tie-low cell ``spare_GROUP_tielo`` driving
+``spare_GROUP_lo`` and a tie-high cell ``spare_GROUP_tiehi`` driving
+``spare_GROUP_hi`` in each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (um, lower left to upper right)
+     - Registers, gates
+   * - ingest
+     - 2.3, 75.9 to 9.8, 79.9, by the stream port registers
+     - 4, 47
+   * - buffer
+     - 15.6, 76.7 to 25.4, 83.2, by the buffer control
+     - 16, 86
+   * - config
+     - 33.6, 64.5 to 41.7, 68.3, by the table-write registers
+     - 8, 40
+   * - bank
+     - 64.2, 56.4 to 71.1, 59.1, beside the bank select's fence
+     - 2, 22
+   * - grid0 to grid11
+     - every 40 x 25 um over the standard-cell area, off the macros and
+       the bus bands
+     - 1 and 4 at each point
+
+Every spare input is on its group's tie-low net and every spare output is
+open. The spare registers are sinks of the ``mod_clk`` tree, each on the leaf
+of the register before it in its scan chain, and they shift with the chains.
+Their D inputs are tied low, so in function mode they hold 0. The spares and
+tie cells are fixed in place, and the logic spares and tie nets are marked
+do-not-touch in the database, so repair in a later flow leaves them alone.
+
+A later change uses them as the metal revision does. The change is
+synthesized onto the spare masters alone, each of its cells takes the free
+spare of its master nearest to where its nets lie, and only the nets whose
+pins change are routed again, on M2 to M7. Unused inputs stay on the tie
+nets, and cells that lose their load keep their places with their inputs
+moved to a tie-low net. Hold is repaired with spare delay cells and buffers.
+``make spare-check`` lists the spares that a layout uses, by master.
+
+The metal revision (``signoff/anatase_mod_metal.toml``) is the ECO revision's
+function built so on the base's routed database. It has the same cell name,
+ports, pins, outline, clock tree, cells and fill as the base, so the top level
+can take the base's abstract LEF and swap only the GDS's metal and via
+layers, the routed netlist, the SPEF and the Liberty views of the revision
+that it instantiates.
+
 Compact derivative
 ------------------
 
@@ -536,7 +593,7 @@ Handed-over views
 -----------------
 
 ``make handoff`` writes the views of each layout from its routed database
-into a folder of its own, ``build/handoff/base``, ``build/handoff/eco``,
+into a folder of its own, ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/metal``,
 ``build/handoff/compact`` and ``build/handoff/fast``. The speed grade's
 manifest also states its ``mod_clk`` period, which its stand-alone SDCs
 are checked to hold.

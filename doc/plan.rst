@@ -532,6 +532,15 @@ a spare on another leaf than its predecessor's, the spare moves back to the
 predecessor's leaf, and a leaf left without sinks loses its buffer (one in
 run b002, which the ECO would otherwise have swept).
 
+The spares as sinks also moved the upper tree. In run b003 the tree builder
+hung seven of the eight table gates on one trunk net, whose slew at the
+gates' clock inputs read 60.4 ps at TT once routed, over the clock check's
+60 ps. The base therefore stops a table gate's climb up the tree (section
+Clock trees) below a net whose slew at the gate, estimated at SS from the
+placement, passes 80 ps. Release 1.3 read 76 ps there and 58.3 ps at TT once
+routed. One table macro then leads the flops' mean by 25 ps instead of 60 ps,
+and hold repair covers its inputs.
+
 Cost
 ~~~~
 
@@ -543,7 +552,7 @@ Cost
      - With spares
    * - Cells placed (spares and ties)
      - 50,318
-     - 50,278 (317)
+     - 50,592 (317)
    * - Spare cell area
      - 
      - 39.2 um2, 0.19% of the core

@@ -126,6 +126,25 @@ Own checks
    * - ``make eq``
      - the layout's last netlist equal to the RTL, with ``scan_en`` at 0
      - a netlist with one NAND swapped for a NOR
+   * - ``make spare-check``
+     - every spare of the settings present by group and master, fixed, its
+       inputs on its group's tie nets and its output unloaded, and every spare
+       register on the leaf and chain of the free-running ``mod_clk`` register
+       before it. With ``SPARE_USE=allowed`` (``make metal-spare-check``) the
+       spares in use are listed by master and the rest checked
+     - copies of the base with a spare deleted, an input moved off its tie
+       net, an output loaded, a register's clock moved to another leaf, a
+       register behind a gated register, and a spare left unfixed
+   * - ``make metal-spare-count``
+     - the patched RTL synthesized onto the spare masters alone, its cones
+       cut against the base, and at least two spares for every cone cell of
+       each master
+     - settings with too few spares, and a cone from the whole library
+   * - ``make metal-eq``
+     - the metal revision's netlist equal to the patched RTL, with its spare
+       registers under the names of the registers that they implement
+     - renaming with a wrong master or an instance that is not there (the
+       proof itself has not been seen to fail)
    * - ``make power-report`` (an estimate, not a check)
      - power by class on the workload at SS at any stage; stops on a missing
        input, on an activity table with no net of the database, and on a

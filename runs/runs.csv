@@ -47,3 +47,16 @@ w010,33a9a77 recovered layout with hold margin 8 ps (make fast-layout; fast-sign
 e004,33a9a77 ECO patch (patched RTL synthesized at 800 ps) and ECO stage on the w010 database in a scratch folder,eco,15.2,0,194.1,7.4,0,0,,50945,2.1,trial only; 64 added 13 removed 159 nets rerouted 0 router violations; scan shift and equivalence passed; clock check passed; flow figures; not signed off
 w011,33a9a77 sign-off of the w010 layout with --only bench size placement routing power slack constrained exceptions --record,signoff,21.3,0,279.3,6.6,0,0,7396.5,50894,2.1,figures of anatase_mod_fast written into runs/signoff.csv by the sign-off command (power 56.5336 mW)
 s010,95bd8bf make signoff --release from a clean clone with an empty HOME (four layouts),signoff,21.3,0,279.3,5.8,0,0,7396.5,50894,2.1,release 1.3: SIGNOFF PASS base ECO compact and speed grade with release bars; record 19/19 20/20 19/19 19/19; 25 own steps passed; 109 min 36 s; fast 56.53 mW (goal 56.85) setup +21.3 hold +6.6 ps; DEFs byte-identical to s009 and w010
+t001,working tree before ca43596: base with the first spare mix (294 spares) in a scratch folder,trial,,,,,0,0,,,,signoff --only equiv rtl structure crossings on a scratch copy of the base configuration: all passed with unused spares
+t002,t001 with two spare inverters before one register's D by a scratch metal script,trial,,,,,,0,,,,signoff --only frozen (base_layers) equiv structure: passed; 0 cells added removed resized moved; 4 nets rerouted
+b001,working tree before ca43596: final spare mix (285 spares and 32 ties),route,31.8,0,232.8,7.8,0,0,,,,spare check failed on 61 spares: repair buffered the buffer group's tie-low net with four BUFx3 for slew
+b002,b001 with the tie nets held against repair,route,,,,,0,0,,,,spare check passed; one leaf buffer left without sinks by the spare moves; the ECO patch swept it and a hold buffer into a removed register's scan input
+b003,ca43596 base (empty leaf buffers removed),signoff,47.7,0,,2.0,0,0,7406.8,50278,3.6,whole sign-off --record: SIGNOFF PASS; hold +2.0 ps at s_axis_tdata[30] (flow +10.2 ps); own clock check failed at TT: 60.4 ps at u_shape_i.u_gate_w1b1 CLK
+e005,ca43596 ECO stage on the b003 database,signoff,47.8,0,,2.6,0,0,7415.2,,,whole sign-off: every check passed but the record (setup moved from +22.9 ps)
+m001,working tree before 24967b3: metal stage on the b002 database,eco,20.6,0,224.3,7.2,0,0,,,,flow figures at global route; 162 nets rerouted 0 router violations; spare check failed: chain 5 cut behind spare_buffer_5 where the swept hold buffer's input went to a tie net
+m002,24967b3 metal stage on the b003 database,eco,38.2,0,231.8,7.2,0,0,,50278,3.6,spare check scan shift and floorplan check passed; own equivalence inconclusive (new registers under their spares' names); sign-off equiv rtl frozen goals passed with --only
+b004,571bc0a base (table gate hook stops below 80 ps),signoff,33.6,0,280.0,5.4,0,0,7407.6,50592,3.4,whole sign-off --record: SIGNOFF PASS; 51.316 mW; IR 1.84% VDD 1.81% VSS; clock check 72.9/58.0/51.9 ps; spare check scan shift floorplan four-state SLVT 3.37% passed; DEF 9aa72156
+m003,2b35fdb metal stage on the b003 database with a 20 ps hold margin in a scratch folder,eco,,,,26.9,,0,,,,one spare HB1xp67 before spare_config_5/D: changed endpoints' hold 14.6 to 26.9 ps; trial only
+m004,2b35fdb metal stage on the b003 database with a 200 ps hold margin in a scratch folder,eco,,,,,,,,,,failed as it should: no free spare delay cell left after 36 insertions
+e006,5fc21bc ECO stage on the b004 database,signoff,27.4,0,280.0,5.4,0,0,,50646,3.4,whole sign-off --record: SIGNOFF PASS; 68 added 14 removed 188 nets rerouted; 51.352 mW; own checks passed
+m005,5fc21bc metal stage on the b004 database,signoff,31.5,0,280.0,5.4,0,0,7407.6,50592,3.4,whole sign-off --record: SIGNOFF PASS; 0 cells added removed resized moved; 167 nets rerouted (165 released and 2 neighbours); 90 spares used; 51.337 mW; own checks passed

@@ -3,37 +3,54 @@ anatase_mod-base,bench_latency_cycles,12
 anatase_mod-base,bench_steady_end_ns,23145.7
 anatase_mod-base,bench_steady_start_ns,1302.5
 anatase_mod-base,bench_throughput_mbps,2250.2
-anatase_mod-base,cell_area_um2,7387.13
+anatase_mod-base,cell_area_um2,7407.6
 anatase_mod-base,core_area_um2,20838
 anatase_mod-base,die_area_um2,22179.6
 anatase_mod-base,excepted_endpoints,4
 anatase_mod-base,exceptions,6
-anatase_mod-base,hold_slack_ns,0.005795
+anatase_mod-base,hold_slack_ns,0.005399
 anatase_mod-base,max_delays_ns,10.8888
 anatase_mod-base,period_ns,0.8888
-anatase_mod-base,power_mw,51.1784
-anatase_mod-base,setup_slack_ns,0.028572
+anatase_mod-base,power_mw,51.316
+anatase_mod-base,setup_slack_ns,0.033625
 anatase_mod-base,synth_cells,44218
-anatase_mod-base,timed_endpoints,25124
-anatase_mod-base,wire_length_um,331152
+anatase_mod-base,timed_endpoints,25208
+anatase_mod-base,wire_length_um,328316
 anatase_mod-eco,bench_latency_cycles,12
 anatase_mod-eco,bench_steady_end_ns,23177.7
 anatase_mod-eco,bench_steady_start_ns,1334.5
 anatase_mod-eco,bench_throughput_mbps,2250.2
-anatase_mod-eco,cell_area_um2,7395.38
+anatase_mod-eco,cell_area_um2,7415.85
 anatase_mod-eco,core_area_um2,20838
 anatase_mod-eco,die_area_um2,22179.6
 anatase_mod-eco,eco_cells_changed,68
 anatase_mod-eco,excepted_endpoints,4
 anatase_mod-eco,exceptions,6
-anatase_mod-eco,hold_slack_ns,0.005795
+anatase_mod-eco,hold_slack_ns,0.005401
 anatase_mod-eco,max_delays_ns,10.8888
 anatase_mod-eco,period_ns,0.8888
-anatase_mod-eco,power_mw,51.2155
-anatase_mod-eco,setup_slack_ns,0.022921
+anatase_mod-eco,power_mw,51.3523
+anatase_mod-eco,setup_slack_ns,0.027409
 anatase_mod-eco,synth_cells,44104
-anatase_mod-eco,timed_endpoints,25172
-anatase_mod-eco,wire_length_um,331901
+anatase_mod-eco,timed_endpoints,25256
+anatase_mod-eco,wire_length_um,329027
+anatase_mod-metal,bench_latency_cycles,12
+anatase_mod-metal,bench_steady_end_ns,23177.7
+anatase_mod-metal,bench_steady_start_ns,1334.5
+anatase_mod-metal,bench_throughput_mbps,2250.2
+anatase_mod-metal,cell_area_um2,7407.6
+anatase_mod-metal,core_area_um2,20838
+anatase_mod-metal,die_area_um2,22179.6
+anatase_mod-metal,excepted_endpoints,4
+anatase_mod-metal,exceptions,6
+anatase_mod-metal,hold_slack_ns,0.005401
+anatase_mod-metal,max_delays_ns,10.8888
+anatase_mod-metal,period_ns,0.8888
+anatase_mod-metal,power_mw,51.3369
+anatase_mod-metal,setup_slack_ns,0.031499
+anatase_mod-metal,synth_cells,44104
+anatase_mod-metal,timed_endpoints,25232
+anatase_mod-metal,wire_length_um,329283
 anatase_mod_compact,bench_latency_cycles,12
 anatase_mod_compact,bench_steady_end_ns,23145.7
 anatase_mod_compact,bench_steady_start_ns,1302.5
