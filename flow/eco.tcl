@@ -93,9 +93,7 @@ foreach inst $new_insts { dict set new_names [$inst getName] 1 }
 set targets [dict create]
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $new_insts {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
+        set spans {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
@@ -109,14 +107,10 @@ for {set round 0} {$round < 8} {incr round} {
                     lappend points [centre $other_inst]
                 }
             }
-            if {![llength $points]} continue
-            set xs [lmap point $points { lindex $point 0 }]
-            set ys [lmap point $points { lindex $point 1 }]
-            set sum_x [expr {$sum_x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-            set sum_y [expr {$sum_y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-            incr count
+            lappend spans $points
         }
-        if {$count} { dict set targets [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+        set aim [mean_span_middle $spans]
+        if {$aim ne ""} { dict set targets [$inst getName] $aim }
     }
 }
 

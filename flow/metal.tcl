@@ -118,22 +118,16 @@ proc placed_span {net_name} {
 set aims [dict create]
 for {set round 0} {$round < 8} {incr round} {
     dict for {cell nets} $cell_nets {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
+        set spans {}
         foreach net [lsort -unique $nets] {
             set points [placed_span $net]
             foreach other [dict get $net_cells $net] {
                 if {$other ne $cell && [dict exists $aims $other]} { lappend points [dict get $aims $other] }
             }
-            if {![llength $points]} continue
-            set xs [lmap point $points { lindex $point 0 }]
-            set ys [lmap point $points { lindex $point 1 }]
-            set sum_x [expr {$sum_x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-            set sum_y [expr {$sum_y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-            incr count
+            lappend spans $points
         }
-        if {$count} { dict set aims $cell [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+        set aim [mean_span_middle $spans]
+        if {$aim ne ""} { dict set aims $cell $aim }
     }
 }
 

@@ -267,3 +267,21 @@ proc release_touched_nets {report} {
     puts $file [join [lsort [dict keys $::touched_nets]] \n]
     close $file
 }
+
+# Aim of a new cell: the mean over its nets of the middle of each net's span
+# of points, or nothing where no net has a point
+proc mean_span_middle {spans} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach points $spans {
+        if {![llength $points]} continue
+        set xs [lmap point $points { lindex $point 0 }]
+        set ys [lmap point $points { lindex $point 1 }]
+        set sum_x [expr {$sum_x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set sum_y [expr {$sum_y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        incr count
+    }
+    if {!$count} { return "" }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
