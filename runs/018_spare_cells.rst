@@ -145,6 +145,13 @@ database: with a 20 ps margin (run m003) one spare delay cell went in front of
 m004) the stage ran out of spare delay cells and buffers after 36 and failed.
 At the base's 5 ps margin no endpoint needed one.
 
+Each metal layout was judged on its global routes before detailed routing:
+the stage times the changed endpoints there (setup at SS, hold at FF) and
+stops on an endpoint under the hold margin. The incremental global route
+prints no congestion figures, so routability was judged by the detailed
+router's count alone (0 violations in every metal run). The spare placement was judged on the placed base, with the spare
+check and the map, before the tree.
+
 Run m005 on b004 is the metal revision of this release. Its sign-off with
 ``--record`` gave SIGNOFF PASS (excerpt ``018_signoff.txt``), and every frozen
 item (ports, pins, pin order, outline, clock tree, base layers, V7, M8, V8,
