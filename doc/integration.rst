@@ -115,8 +115,9 @@ The block is timed with a ``BUFx4_ASAP7_75t_R`` driver on every input and a
 Hold is checked with these minimum delays. An input may change as soon as
 the mean clock arrival at the port registers, and an output holds its value
 only until that arrival. The block pads its own inputs for this. The routed
-netlist of run s002 has 996 hold buffers between the ``mbus_in`` pins and
-their stage 1 registers (one to three per bit), because the input buffer
+netlist of the base (run b004, with the spare cells) has 1,027 hold buffers
+between the ``mbus_in`` pins and their stage 1 registers (one or two per
+bit; the ECO and metal revisions keep them), because the input buffer
 alone does not cover the register's hold time, the 8 ps hold uncertainty and
 the spread of the derated clock latency. A top level that changes an input
 earlier, or that needs an output to hold longer, is not covered by the
@@ -190,17 +191,21 @@ swaps the banks.
    :header-rows: 1
 
    * - Figure
-     - Base (run s002)
-     - ECO (run s004, layout of e001)
+     - Base (run b004)
+     - ECO (run e006)
+     - Metal (run m005)
    * - Setup slack, function mode, SS
-     - +28.6 ps
-     - +22.9 ps
+     - +33.6 ps
+     - +27.4 ps
+     - +31.5 ps
    * - Hold slack, both modes, FF
-     - +5.8 ps
-     - +5.8 ps
+     - +5.4 ps
+     - +5.4 ps
+     - +5.4 ps
    * - Sign-off
-     - passed
-     - passed
+     - passed, and in release run s011
+     - passed, and in release run s011
+     - passed, and in release run s011
 
 Spare cells and the metal revision
 ----------------------------------
@@ -419,40 +424,55 @@ and lengths are known only from the routed netlist of each revision.
 
    * - Chain
      - Clock
-     - Base (run s002)
-     - ECO (run e001)
-   * - 0 to 3
+     - Base and metal (runs b004, m005)
+     - ECO (run e006)
+   * - 0
      - ``mod_clk``
-     - 605 each
-     - 605 each
+     - 607
+     - 607
+   * - 1
+     - ``mod_clk``
+     - 607
+     - 607
+   * - 2
+     - ``mod_clk``
+     - 608
+     - 608
+   * - 3
+     - ``mod_clk``
+     - 607
+     - 607
    * - 4
      - ``mod_clk``
-     - 605
-     - 608
+     - 614
+     - 617
    * - 5
      - ``mod_clk``
-     - 605
-     - 612
+     - 627
+     - 634
    * - 6
      - ``mod_clk``
      - 605
      - 607
    * - 7
      - ``mod_clk``
-     - 605
-     - 605
+     - 607
+     - 607
    * - 8 and 9
      - ``bus_clk``
      - 528 each
      - 528 each
    * - All
      - 
-     - 5,896
-     - 5,908
+     - 5,938
+     - 5,950
 
-The ECO's 14 new registers joined the chain of the nearest register on the
-free-running ``mod_clk`` tree, right after it, and the two registers of the
-old swap pipeline left their chains.
+The 42 spare registers are on the chains of the base: each sits right after
+the register whose clock leaf it shares. The ECO's 14 new registers joined
+the chain of the nearest register on the free-running ``mod_clk`` tree,
+right after it, and the two registers of the old swap pipeline left their
+chains. The metal revision's new registers are spare registers, so its
+chains are the base's.
 
 Power
 -----
@@ -464,33 +484,45 @@ rails, M5 and M6 straps, and M7 straps that join M6 to M8.
    :header-rows: 1
 
    * - Figure
-     - Base (run s002)
-     - ECO (run s004)
+     - Base (run b004)
+     - ECO (run e006)
+     - Metal (run m005)
      - Compact (run c002)
      - Speed grade (run w010)
    * - Power at SS on the bench workload (sign-off)
-     - 51.18 mW
-     - 51.22 mW
+     - 51.32 mW
+     - 51.35 mW
+     - 51.34 mW
      - 51.72 mW
      - 56.53 mW
    * - Stream rate on the workload
      - 2,250.2 Mbit/s
      - 2,250.2 Mbit/s
      - 2,250.2 Mbit/s
+     - 2,250.2 Mbit/s
      - 2,500.0 Mbit/s
    * - Energy per bit
-     - 22.74 pJ
-     - 22.76 pJ
+     - 22.81 pJ
+     - 22.82 pJ
+     - 22.81 pJ
      - 22.98 pJ
      - 22.61 pJ
    * - Static IR drop at SS, VDD and VSS
      - 1.84% and 1.81% (estimate)
      - 1.84% and 1.81% (estimate)
+     - 1.84% and 1.81% (estimate)
      - 1.89% and 1.69% (estimate)
      - 1.31% and 1.40% (estimate)
 
+Release run s011 rebuilt all five layouts byte-identical to these runs and
+gave the same figures. Release 1.3's base without spares drew 51.18 mW
+(22.74 pJ per bit, run s010); the spare cells add 0.14 mW.
+
 By class, from our own estimate on the same layouts (the plan's section
-Power; it reads 0.31 to 0.35 mW above sign-off in total), in mW:
+Power; it reads 0.31 to 0.35 mW above sign-off in total), in mW. The base and
+ECO columns come from ``make power-report`` and ``make eco-power-report`` in
+the clone of release run s011. The metal revision has no estimate target of
+its own.
 
 .. list-table::
    :header-rows: 1
@@ -506,38 +538,38 @@ Power; it reads 0.31 to 0.35 mW above sign-off in total), in mW:
      - 26.54
      - 29.42
    * - Registers
-     - 9.57
-     - 9.59
+     - 9.64
+     - 9.65
      - 9.66
      - 10.45
    * - Clock buffers and gates
-     - 3.10
-     - 3.10
+     - 3.18
+     - 3.18
      - 3.07
      - 3.38
-   * - Logic
-     - 9.75
-     - 9.75
+   * - Logic, spare cells included
+     - 9.77
+     - 9.76
      - 10.08
      - 11.00
    * - Repair buffers
-     - 1.21
-     - 1.21
+     - 1.23
+     - 1.23
      - 1.31
      - 1.33
    * - Port buffers
-     - 0.95
-     - 0.95
+     - 0.94
+     - 0.94
      - 0.96
      - 0.95
    * - Hold buffers
-     - 0.39
-     - 0.39
+     - 0.36
+     - 0.36
      - 0.43
      - 0.38
    * - Total of the estimate
-     - 51.52
-     - 51.53
+     - 51.64
+     - 51.66
      - 52.05
      - 56.90
 
@@ -554,7 +586,8 @@ is an estimate too.
 The specification limits static IR drop to 2% per rail. The limit is shared
 between the block and the top level, because their drops add. The block's
 share is its own drop from its supply pins to its cells, 1.84% on VDD and
-1.81% on VSS in run s002. That leaves the top-level grid 0.16% on VDD and
+1.81% on VSS in run b004, as without the spares in run s002. That leaves
+the top-level grid 0.16% on VDD and
 0.19% on VSS from the bumps to the block's pins, about 1.0 mV and 1.2 mV at
 0.63 V. The compact derivative takes 1.89% on VDD and 1.69% on VSS, which
 leaves the top level 0.11% (0.7 mV) and 0.31% (2.0 mV). The block's grid was

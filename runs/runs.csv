@@ -60,3 +60,4 @@ m003,2b35fdb metal stage on the b003 database with a 20 ps hold margin in a scra
 m004,2b35fdb metal stage on the b003 database with a 200 ps hold margin in a scratch folder,eco,,,,,,,,,,failed as it should: no free spare delay cell left after 36 insertions
 e006,5fc21bc ECO stage on the b004 database,signoff,27.4,0,280.0,5.4,0,0,,50646,3.4,whole sign-off --record: SIGNOFF PASS; 68 added 14 removed 188 nets rerouted; 51.352 mW; own checks passed
 m005,5fc21bc metal stage on the b004 database,signoff,31.5,0,280.0,5.4,0,0,7407.6,50592,3.4,whole sign-off --record: SIGNOFF PASS; 0 cells added removed resized moved; 167 nets rerouted (165 released and 2 neighbours); 90 spares used; 51.337 mW; own checks passed
+s011,ef0363b make signoff --release from a clean clone beside the lock with an empty HOME (five layouts),signoff,21.3,0,274.3,5.4,0,0,7407.6,50592,3.4,release 1.4: SIGNOFF PASS base ECO metal compact and speed grade with release bars; record 19/19 20/20 19/19 19/19 19/19; lock passed; 34 steps passed; 165 min 40 s; timing columns the worst of the five and size columns the base; DEFs byte-identical to b004 e006 m005 and s010
