@@ -586,10 +586,9 @@ is an estimate too.
 The specification limits static IR drop to 2% per rail. The limit is shared
 between the block and the top level, because their drops add. The block's
 share is its own drop from its supply pins to its cells, 1.84% on VDD and
-1.81% on VSS in run b004, as without the spares in run s002. That leaves
-the top-level grid 0.16% on VDD and
-0.19% on VSS from the bumps to the block's pins, about 1.0 mV and 1.2 mV at
-0.63 V. The compact derivative takes 1.89% on VDD and 1.69% on VSS, which
+1.81% on VSS in run b004, as without the spares in run s002. That leaves the
+top-level grid 0.16% on VDD and 0.19% on VSS from the bumps to the block's
+pins, about 1.0 mV and 1.2 mV at 0.63 V. The compact derivative takes 1.89% on VDD and 1.69% on VSS, which
 leaves the top level 0.11% (0.7 mV) and 0.31% (2.0 mV). The block's grid was
 designed to the whole 2%. A larger share for the top level would need a
 denser grid in the block. The compact derivative's M8 pairs sit at a 20.7 um

@@ -137,12 +137,16 @@ hand-off folders with their manifests. The ECO and metal revisions' abstract
 LEFs are byte-identical to the base's.
 
 CI (``.ci/run``) passed at the same commit from another fresh clone with an
-empty HOME in 15 minutes 11 seconds, with 19 steps, before this run.
+empty HOME in 15 minutes 11 seconds, with 19 steps, before this run, and
+again at dcd95bb (this record's first commit, documents only) in 16 minutes
+24 seconds.
 
 Not run: the ECO bench in four states and at gate level outside the sign-off
 command's own gate-level check, the ECO and metal stages on the compact and
 speed grade layouts, our power estimate in the release run (it is not a
-sign-off step), and any fault of our own under ``[[fault]]``.
+sign-off step; it was run afterwards in the same clone for the base and the
+ECO revision, for the integration notes), and any fault of our own under
+``[[fault]]``.
 
 An earlier release run of 711c66f, in a clone that was not beside the locked
 limits (so its lock check did not apply), passed the base, ECO and metal
