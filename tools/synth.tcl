@@ -8,6 +8,24 @@ file mkdir $out_dir
 
 set_thread_count $threads
 
+# DESIGN FILES
+# A derivative names its own file list and macros in SYNTH_DESIGN.
+set design_file design.json
+if {[info exists ::env(SYNTH_DESIGN)] && $::env(SYNTH_DESIGN) ne ""} { set design_file $::env(SYNTH_DESIGN) }
+set design [open $design_file]
+set json [read $design]
+close $design
+if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $json -> file_list]} {
+    puts stderr "$design_file lists no files"
+    exit 1
+}
+set sources [regexp -all -inline {[^\s",]+} $file_list]
+if {![regexp {"macros"\s*:\s*\[([^\]]*)\]} $json -> macro_list]} {
+    puts stderr "$design_file lists no macros"
+    exit 1
+}
+set macro_masters [regexp -all -inline {[^\s",]+} $macro_list]
+
 # LIBRARIES
 
 # The first file sets the time unit (ps), so the macros' views in ns come last.
@@ -20,7 +38,7 @@ foreach vt $vt_list {
         $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib]
+read_liberty [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
 
 # Cells barred
 # Every flop must have a scan twin (DFFHQNx1-3 become SDFHx1-3 after the
@@ -42,7 +60,7 @@ set_dont_use {
 # the list is mapped as its non-scan twin. The macros and the clock gate stay
 # free because the RTL instantiates them.
 if {[info exists ::env(SYNTH_ONLY_MASTERS)] && [llength $::env(SYNTH_ONLY_MASTERS)] > 0} {
-    set free_cells {fakeram7_128x64 fakeram_256x64 ICGx1_ASAP7_75t_R}
+    set free_cells [concat $macro_masters ICGx1_ASAP7_75t_R]
     foreach master $::env(SYNTH_ONLY_MASTERS) {
         lappend free_cells [regsub {^SDFH} $master DFFHQN]
     }
@@ -55,15 +73,6 @@ if {[info exists ::env(SYNTH_ONLY_MASTERS)] && [llength $::env(SYNTH_ONLY_MASTER
 set_tie_cells -per_port
 
 # DESIGN
-
-set design [open design.json]
-set json [read $design]
-close $design
-if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $json -> file_list]} {
-    puts stderr "design.json lists no files"
-    exit 1
-}
-set sources [regexp -all -inline {[^\s",]+} $file_list]
 
 read_rtl -top anatase_mod -parameter SKEW_TAPS=$skew_taps $sources
 

@@ -9,7 +9,7 @@ KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_libs = $(patsubst %,$(KIT_LIB_DIR)/asap7sc7p5t_%, \
 	INVBUF_$(1)_SS_nldm_220122.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz AO_$(1)_SS_nldm_211120.lib.gz \
 	OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib)
-MACRO_LIBS := $(KIT_LIB_DIR)/fakeram7_128x64.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+MACRO_LIBS = $(patsubst %,$(KIT_LIB_DIR)/%.lib,$(MACROS))
 
 # SYNTHESIS
 SYNTH_VT ?= LVT RVT
@@ -22,13 +22,13 @@ SYNTH_LOG := $(SYNTH_DIR)/synth.log
 # the function-mode SDC reads.
 SYNTH_STAMP := $(subst /,_,$(SYNTH_DIR))
 SYNTH_VALUES = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(SYNTH_VT)" THREADS=$(THREADS)
-STAMP_FILES_$(SYNTH_STAMP) = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+STAMP_FILES_$(SYNTH_STAMP) = $(DESIGN) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 STAMP_VALUES_$(SYNTH_STAMP) = $(SYNTH_VALUES) $(if $(MOD_PERIOD),MOD_PERIOD=$(MOD_PERIOD))
 
 $(SYNTH_NETLIST): $(STAMPS)/$(SYNTH_STAMP).sha
 	rm -rf $(SYNTH_STAGES) $(SYNTH_NETLIST)
 	mkdir -p $(SYNTH_DIR)
-	MOD_PERIOD=$(MOD_PERIOD) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) >$(SYNTH_LOG) 2>&1 \
+	MOD_PERIOD=$(MOD_PERIOD) SYNTH_DESIGN=$(DESIGN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SKEW_TAPS) "$(SYNTH_VT)" $(THREADS) >$(SYNTH_LOG) 2>&1 \
 		|| { tail -n 40 $(SYNTH_LOG); exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(SYNTH_LOG) || true
 
@@ -60,19 +60,22 @@ METAL_SYNTH_VT := RVT
 # The masters and the tie cells of $(SPARE_SETTINGS), each list on one line or several
 spare_list = $(shell sed -n '/^set $(1) {/{:a;/}/!{N;ba;};s/^set $(1) {//;s/}.*//;p;}' $(SPARE_SETTINGS))
 SPARE_MASTERS = $(strip $(call spare_list,spare_masters) $(call spare_list,spare_ties))
-STAMP_FILES_metal_synth = $(addprefix $(ECO_SRC)/,design.json $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
-STAMP_VALUES_metal_synth = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(METAL_SYNTH_VT)" THREADS=$(THREADS) \
+# A derivative with files of its own synthesizes its patched copy in its own
+# folder, from the copy's description of the same name.
+METAL_SYNTH_STAMP := $(subst /,_,$(METAL_SYNTH_DIR))
+STAMP_FILES_$(METAL_SYNTH_STAMP) = $(addprefix $(ECO_SRC)/,$(DESIGN) $(RTL_FILES)) constraints/func.sdc tools/synth.tcl
+STAMP_VALUES_$(METAL_SYNTH_STAMP) = SKEW_TAPS=$(SKEW_TAPS) SYNTH_VT="$(METAL_SYNTH_VT)" THREADS=$(THREADS) \
 	SPARE_MASTERS="$(SPARE_MASTERS)"
 
-$(STAMPS)/metal_synth.sha: $(ECO_DESIGN)
+$(STAMPS)/$(METAL_SYNTH_STAMP).sha: $(ECO_DESIGN)
 
 # An empty list would give a synthesis over the whole library under the
 # metal folder's name, so it stops here.
-$(METAL_SYNTH_NETLIST): $(STAMPS)/metal_synth.sha
+$(METAL_SYNTH_NETLIST): $(STAMPS)/$(METAL_SYNTH_STAMP).sha
 	@test -n "$(SPARE_MASTERS)" || { echo "$(SPARE_SETTINGS) sets no spare_masters"; exit 1; }
 	rm -rf $(METAL_SYNTH_DIR)
 	mkdir -p $(METAL_SYNTH_DIR)
-	cd $(ECO_SRC) && MOD_PERIOD= SYNTH_ONLY_MASTERS="$(SPARE_MASTERS)" gatesyn $(CURDIR)/tools/synth.tcl \
+	cd $(ECO_SRC) && MOD_PERIOD= SYNTH_DESIGN=$(DESIGN) SYNTH_ONLY_MASTERS="$(SPARE_MASTERS)" gatesyn $(CURDIR)/tools/synth.tcl \
 		$(CURDIR)/$(METAL_SYNTH_DIR) $(SKEW_TAPS) "$(METAL_SYNTH_VT)" $(THREADS) \
 		>$(CURDIR)/$(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(CURDIR)/$(METAL_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(METAL_SYNTH_DIR)/synth.log || true
