@@ -13,14 +13,17 @@ space := $(empty) $(empty)
 comma := ,
 
 # DESIGN
-design_key = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))')
+# A derivative with files of its own names its design description in DESIGN.
+DESIGN ?= design.json
+design_key = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN)"))$(1); print(*(v if isinstance(v, list) else [v]))')
 RTL_FILES := $(call design_key,["files"])
+MACROS := $(call design_key,["macros"])
 BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_FILES ?= $(call design_key,["bench"]["files"])
 RTL_DEFAULT_TAPS := $(shell sed -n 's/^ *parameter int SKEW_TAPS = \([0-9]*\).*/\1/p' rtl/anatase_mod.sv)
 SKEW_TAPS ?= $(RTL_DEFAULT_TAPS)
 ifeq ($(strip $(RTL_FILES)),)
-$(error design.json lists no RTL files)
+$(error $(DESIGN) lists no RTL files)
 endif
 ifeq ($(strip $(SKEW_TAPS)),)
 $(error no SKEW_TAPS default found in rtl/anatase_mod.sv)
@@ -61,6 +64,8 @@ include flow/eco.mk
 include flow/metal.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/regfile.mk
+include tests/regfile.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
 include scripts/power.mk
@@ -104,13 +109,14 @@ bench: bench-taps
 # The ECO's RTL and testbench changes are patches in eco/, applied to a copy
 # under build/eco/src, so that the frozen sources still build the base.
 # build/eco/design.json names the copy's files from the project's root.
-STAMP_FILES_eco_src = $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) sim/rtl.f constraints/func.sdc \
+STAMP_FILES_eco_src = $(ECO_PATCHES) design.json design_regfile.json $(wildcard rtl/*.sv rtl/regfile/*.sv) $(BENCH_FILES) \
+	sim/rtl.f constraints/func.sdc \
 	tests/xcheck/xcheck_tb.sv scripts/eco_design
 
 $(ECO_DESIGN) $(ECO_SIM_LIST) &: $(STAMPS)/eco_src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	cp -r rtl tb constraints design.json design_regfile.json $(ECO_SRC)/
 	mkdir -p $(ECO_SRC)/tests
 	cp -r tests/xcheck $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) <$$patch || exit 1; done
@@ -132,7 +138,8 @@ eco-sim-%: eco-src FORCE
 
 # REFERENCE MODEL
 # The tables and the stream cases in tests/cases are generated and committed.
-# model-test checks that the committed files equal a fresh generation.
+# model-test checks that the committed files equal a fresh generation. The
+# register-file port test in tests/cases is no generated case.
 MODEL_DIR := $(BUILD)/model
 
 cases:
@@ -144,7 +151,7 @@ model-test:
 	rm -rf $(MODEL_DIR)/cases
 	python3 model/rrc_tables.py --out $(MODEL_DIR)/cases
 	python3 model/anatase_model.py --out $(MODEL_DIR)/cases --skew-taps $(SKEW_TAPS)
-	diff -r tests/cases $(MODEL_DIR)/cases
+	diff -r -x 'regfile_*' tests/cases $(MODEL_DIR)/cases
 
 # LAYOUT CHECKS
 # The layout stages come from flow/layout.mk, which names its last netlist.
@@ -200,15 +207,16 @@ eco-bench: $(ECO_DESIGN)
 METAL_SIGNOFF_STEPS := metal-sign-off-run metal-eq $(addprefix metal-,check-floorplan clock-report scan-shift xcheck \
 	slvt-share spare-check)
 
-SIGNOFF_LAYOUTS := base eco metal compact fast
+SIGNOFF_LAYOUTS := base eco metal compact fast regfile
 LAYOUT_STEPS_base := $(SIGNOFF_STEPS) spare-check
 LAYOUT_STEPS_eco := $(ECO_SIGNOFF_STEPS)
 LAYOUT_STEPS_metal := $(METAL_SIGNOFF_STEPS)
 LAYOUT_STEPS_compact := $(addprefix compact-,$(SIGNOFF_STEPS))
 LAYOUT_STEPS_fast := $(addprefix fast-,$(SIGNOFF_STEPS))
+LAYOUT_STEPS_regfile := $(addprefix regfile-,$(SIGNOFF_STEPS) spare-check)
 ALL_SIGNOFF_STEPS := $(foreach layout,$(SIGNOFF_LAYOUTS),$(LAYOUT_STEPS_$(layout)))
 
-signoff: gds eco-gds metal-gds compact-gds fast-gds
+signoff: gds eco-gds metal-gds compact-gds fast-gds regfile-gds
 	@failed=""; for step in $(ALL_SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step CHECK_STAGE=final || failed="$$failed $$step"; \
 	done; \
@@ -226,7 +234,8 @@ tools:
 # CI
 # The steps run in order and the first failure stops the run.
 CI_STEPS := tools model-test bench place eq early check-floorplan spare-check-placed eco-bench eco-eq-synth \
-	metal-spare-count compact-place compact-eq compact-early compact-check-floorplan fast-place fast-eq fast-early fast-check-floorplan
+	metal-spare-count compact-place compact-eq compact-early compact-check-floorplan fast-place fast-eq fast-early fast-check-floorplan \
+	regfile-ports regfile-ports-one-gate regfile-place regfile-eq regfile-early regfile-check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -241,4 +250,5 @@ eco-eq-synth:
 	$(MAKE) --no-print-directory eco-eq ECO_EQ_NETLIST=$(ECO_SYNTH_NETLIST)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(ECO_DIR) $(COMPACT_DIR) $(FAST_DIR) $(BUILD)/signoff $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(FOUR_STATE_DIR) $(CHECKS_DIR) $(ECO_DIR) $(COMPACT_DIR) $(FAST_DIR) \
+		$(REGFILE_DIR) $(BUILD)/signoff $(STAMPS)

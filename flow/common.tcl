@@ -31,11 +31,13 @@ proc dbu {microns} {
 # name that matches nothing stops the stage.
 proc read_constraints {{mode layout}} {
     if {$mode eq "layout"} { set ::env(SCAN_EN_FREE) 1 } else { set ::env(SCAN_EN_FREE) 0 }
-    tee -variable text [list read_sdc $::sdc_file]
-    set misses [regexp -all -inline -line {^.*not found.*$} $text]
-    if {[llength $misses]} {
-        foreach line $misses { puts "unmatched: $line" }
-        fail "[llength $misses] constraints in [file tail $::sdc_file] match nothing"
+    foreach file [concat [list $::sdc_file] $::sdc_extra] {
+        tee -variable text [list read_sdc $file]
+        set misses [regexp -all -inline -line {^.*not found.*$} $text]
+        if {[llength $misses]} {
+            foreach line $misses { puts "unmatched: $line" }
+            fail "[llength $misses] constraints in [file tail $file] match nothing"
+        }
     }
 }
 
@@ -210,6 +212,17 @@ proc unit_cells {units names} {
         if {[dict exists $units $name]} { lappend found {*}[dict get $units $name] }
     }
     return $found
+}
+
+# Clock pins of a macro, found by the names in macro_clock_pins
+proc macro_clock_iterms {inst} {
+    set pins {}
+    foreach name $::macro_clock_pins {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && $iterm ne ""} { lappend pins $iterm }
+    }
+    if {![llength $pins]} { fail "macro [$inst getName] has no clock pin among $::macro_clock_pins" }
+    return $pins
 }
 
 proc macro_instance {master path} {

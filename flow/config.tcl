@@ -14,7 +14,6 @@ set threads 4
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set macro_lefs [list $platform_dir/lef/fakeram7_128x64.lef $platform_dir/lef/fakeram_256x64.lef]
 set slow_libs {}
 foreach vt {RVT LVT SLVT} {
     foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -23,7 +22,6 @@ foreach vt {RVT LVT SLVT} {
         lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
     }
 }
-lappend slow_libs $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 # Clock inverters stay out of the data paths. Repair had put a CKINVDCx16 on a
@@ -31,13 +29,18 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* CKINVDC*}
 
 # DESIGN OBJECTS
+set macro_masters {fakeram7_128x64 fakeram_256x64}
 set table_macro fakeram7_128x64
+set frame_macro fakeram7_128x64      ;# table macro that the outline, bands and pins are sized for
 set buffer_macro fakeram_256x64
+set macro_clock_pins {clk rclk wclk}
 set table_rails {u_shape_i u_shape_q}             ;# north row first
 set table_windows {{u_w0b0 u_w0b1} {u_w1b0 u_w1b1}} ;# facing pairs, west to east
+set table_orients {{MY R0} {MY R0}}                  ;# west and east macro of each pair, north row first
 set bank_instance u_bank
 set west_units {u_ingest u_config u_ebuf u_split}
 set east_units {u_skew u_iqcomp}
+set east_units_fenced 0
 set async_inputs {mod_rst_n}
 set scan_enable scan_en
 set clock_gate_master ICGx1_ASAP7_75t_R
@@ -53,6 +56,7 @@ set aspect_tolerance 0.1
 set frozen_core {204.174 102.060}     ;# core width and height in um, fixed at RTL freeze (commit 7b45ba0)
 set core_margin 2.16                 ;# die edge to core, keeps pins clear of the straps
 set macro_halo 1.08
+set bus_pin_edge_clearance 0.05      ;# bus wire to a table macro's pin edge, where the frame macro differs
 set channel_density 0.55
 set hold_buffers_per_input 5
 set hold_buffer_master BUFx2_ASAP7_75t_R
@@ -61,6 +65,9 @@ set scan_flop_master SDFHx1_ASAP7_75t_R
 set band_density 0.55
 set bank_eco_area 30.0               ;# um2 kept free for the bank swap ECO
 set bank_density 0.35
+set window_sums_in_channels 0
+set window_sum_register {total 17}   ;# each rail's sum register and its bits per lane
+set frozen_bank_fence {}              ;# width and height in um where a derivative keeps another layout's fence
 set zone_density 0.50
 
 # PINS
@@ -98,6 +105,7 @@ set m8_m9_cut_pitch 0.114
 
 # PLACEMENT
 set place_density 0.62
+set place_routability_driven 0
 set place_setup_margin 80            ;# ps kept for the clock tree and the routes
 set port_buffer_master BUFx3_ASAP7_75t_R
 
@@ -106,6 +114,10 @@ set scan_chains {
     mod_clk {0 1 2 3 4 5 6 7}
     bus_clk {8 9}
 }
+
+# FLOORPLAN CHECK
+# Entries of the outline listing that must equal a reference layout's
+set outline_reference_keys {units die {pin *} {macro *}}
 
 # REPORT
 set report_paths 20
@@ -119,7 +131,17 @@ set spare_clock mod_clk
 set spare_grid_margin 3.0
 
 # DERIVATIVE
-# A derivative layout of the same netlist names a file of the settings it changes.
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-    source [file normalize $::env(LAYOUT_SETTINGS)]
+# A derivative layout names the files of the settings it changes, read in turn.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    foreach file $::env(LAYOUT_SETTINGS) { source [file normalize $file] }
+}
+
+# MACRO VIEWS
+set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]
+foreach macro $macro_masters { lappend slow_libs $platform_dir/lib/NLDM/$macro.lib }
+
+# A derivative's extra SDC files follow the mode's own in every stage and check.
+set sdc_extra {}
+if {[info exists ::env(LAYOUT_SDC_EXTRA)]} {
+    set sdc_extra [lmap file $::env(LAYOUT_SDC_EXTRA) { file normalize $file }]
 }

@@ -34,6 +34,12 @@ set clock_launch_levels 2             ;# most buffers that a launch register mov
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 20
+
+# Port budgets taken again on the global routes' parasitics before repair,
+# where the register nearest the mean clock arrival is picked with wires. The
+# base, released before, takes them on the tree's placement estimate.
+set port_budgets_on_routes 0
+
 # Setup repair on the global routes: all (size every cell for slack and area)
 # or failing (change the cells of failing paths alone).
 set global_route_repair_scope all
@@ -60,6 +66,6 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 }
 
 # DERIVATIVE
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-    source [file normalize $::env(LAYOUT_SETTINGS)]
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    foreach file $::env(LAYOUT_SETTINGS) { source [file normalize $file] }
 }

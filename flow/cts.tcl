@@ -17,23 +17,26 @@ set block [ord::get_db_block]
 # arrival the tree builder does not tie to the flops'. Their clock pins are
 # taken off before the tree and hung on it afterwards at a chosen arrival.
 set macro_clocks {}
+set clocked_macros 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    dict set macro_clocks $inst [$pin getNet]
-    $pin disconnect
+    incr clocked_macros
+    foreach pin [macro_clock_iterms $inst] {
+        dict set macro_clocks $pin [$pin getNet]
+        $pin disconnect
+    }
 }
-puts "clock pins taken off [dict size $macro_clocks] macros"
+puts "[dict size $macro_clocks] clock pins taken off $clocked_macros macros"
 
 # TABLE CLOCK GATES
-# Each table macro has a clock gate of its own, which placement leaves near its
-# enable logic, up to 30 um away. The gate is moved to the macro's clock pin
+# Each table macro clock pin has a gate of its own, which placement leaves near
+# its enable logic, up to 30 um away. The gate is moved to the clock pin
 # and held there while the tree is built, since the tree builder otherwise
 # pushes it aside for its own buffers. An ICGx1 gives 300 ps of slew into the
 # 25 fF clock pin at SS, so these gates alone take a stronger size.
-proc place_at_clock_pin {cell macro} {
-    set pin [[$macro findITerm clk] getBBox]
-    set box [$macro getBBox]
+proc place_at_clock_pin {cell clock_pin} {
+    set pin [$clock_pin getBBox]
+    set box [[$clock_pin getInst] getBBox]
     if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
         set x [expr {[$box xMin] - [dbu $::macro_halo] - [[$cell getMaster] getWidth]}]
     } else {
@@ -44,15 +47,15 @@ proc place_at_clock_pin {cell macro} {
 }
 
 set table_gates {}
-foreach inst [dict keys $macro_clocks] {
-    set driver [driver_of [dict get $macro_clocks $inst]]
+foreach clock_pin [dict keys $macro_clocks] {
+    set driver [driver_of [dict get $macro_clocks $clock_pin]]
     if {$driver eq "" || ![is_clock_gate [$driver getInst]]} continue
     set gate [$driver getInst]
     lappend table_gates $gate
     $gate setDoNotTouch 0
     $gate swapMaster [[ord::get_db] findMaster $table_gate_master]
     $gate setDoNotTouch 1
-    place_at_clock_pin $gate $inst
+    place_at_clock_pin $gate $clock_pin
 }
 detailed_placement
 foreach gate $table_gates { $gate setPlacementStatus FIRM }
@@ -118,12 +121,12 @@ proc ungated_leaves {port} {
 
 set hooks {}
 set added 0
-dict for {inst net} $macro_clocks {
-    set pin [$inst findITerm clk]
+dict for {pin net} $macro_clocks {
+    set inst [$pin getInst]
     set driver [driver_of $net]
     if {$driver ne "" && [is_clock_gate [$driver getInst]]} {
         $pin connect $net
-        dict set hooks $inst [[$driver getInst] findITerm CLK]
+        dict set hooks $pin [[$driver getInst] findITerm CLK]
         continue
     }
     incr added
@@ -132,7 +135,7 @@ dict for {inst net} $macro_clocks {
     $feed setSigType CLOCK
     [$buffer findITerm Y] connect $feed
     $pin connect $feed
-    place_at_clock_pin $buffer $inst
+    place_at_clock_pin $buffer $pin
 
     set port [input_port_of $net]
     lassign [centre $buffer] x y
@@ -148,7 +151,7 @@ dict for {inst net} $macro_clocks {
     }
     if {$best eq ""} { fail "no leaf of $port for [$inst getName]" }
     [$buffer findITerm A] connect $best
-    dict set hooks $inst [$buffer findITerm A]
+    dict set hooks $pin [$buffer findITerm A]
 }
 detailed_placement
 
@@ -175,8 +178,8 @@ foreach clock [all_clocks] {
     dict set flop_means [get_name $clock] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-dict for {inst hook} $hooks {
-    set pin [timing_pin [$inst findITerm clk]]
+dict for {clock_pin hook} $hooks {
+    set pin [timing_pin $clock_pin]
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     set target [expr {[dict get $flop_means $clock] - $macro_clock_lead}]
     set levels 0
@@ -201,7 +204,8 @@ dict for {inst hook} $hooks {
         $owner setDoNotTouch $kept
         incr levels
     }
-    puts [format "%s: clock at %.1f ps against a flop mean of %.1f ps at SS, %d levels up" [$inst getName] \
+    puts [format "%s/%s: clock at %.1f ps against a flop mean of %.1f ps at SS, %d levels up" \
+        [[$clock_pin getInst] getName] [[$clock_pin getMTerm] getName] \
         [get_property $pin arrival_max_rise] [dict get $flop_means $clock] $levels]
 }
 

@@ -5,7 +5,7 @@
 # the GDS and the checks serve the ECO folder as they serve the base.
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+	$(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(call kit_libs,$(vt)))
 ECO_STAMP := $(subst /,_,$(ECO_LAYOUT_DIR))
 

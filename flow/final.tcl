@@ -6,7 +6,6 @@ set_thread_count $threads
 
 read_corners
 read_db $results_dir/5_2_route.odb
-read_built_constraints
 set_layout_rc
 file mkdir $results_dir/reports
 
@@ -44,6 +43,13 @@ write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $results_d
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results_dir/6_final.spef
+read_spef $results_dir/6_final.spef
+
+# The port budgets count from the register nearest the mean clock arrival at
+# the time the constraints are read. Read before the wires, that pick read
+# the framer inputs' hold at FF 7 to 8 ps above sign-off on the base, so the
+# constraints follow the parasitics, which are read again for the SDC's loads.
+read_built_constraints
 read_spef $results_dir/6_final.spef
 
 # REPORTS

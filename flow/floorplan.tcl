@@ -57,14 +57,27 @@ proc master_area {name} {
     expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 
-proc macro_pin_counts {master} {
+proc macro_pin_counts {master {skip {}}} {
     set inputs 0
     set outputs 0
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} continue
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in $::macro_clock_pins} continue
+        if {[$mterm getName] in $skip} continue
         if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
     }
     list $inputs $outputs
+}
+
+# Pins of a macro on a tie cell's net need no hold buffers.
+proc tied_pins {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set driver [driver_of $net]
+        if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} { lappend names [[$iterm getMTerm] getName] }
+    }
+    return $names
 }
 
 proc snap_up {value step} {
@@ -75,17 +88,27 @@ proc snap_down {value step} {
     expr {$step * floor($value / $step + 1e-6)}
 }
 
+# A derivative with other table macros keeps the outline, bands and pins that
+# the frame macro gives, and lays its own macros out in the same span.
+if {[$db findMaster $frame_macro] eq "NULL"} { read_lef $platform_dir/lef/$frame_macro.lef }
 set hold_area [master_area $hold_buffer_master]
 set register_bit_area [expr {[master_area $mux_master] + [master_area $scan_flop_master]}]
-set table_master [$db findMaster $table_macro]
-set table_width [microns [$table_master getWidth]]
-set table_height [microns [$table_master getHeight]]
-lassign [macro_pin_counts $table_master] table_inputs table_outputs
-set channel_cells [expr {2 * $table_inputs * $hold_buffers_per_input * $hold_area + $table_outputs * $register_bit_area}]
-set channel [snap_up [expr {2 * $macro_halo + $channel_cells / ($table_height * $channel_density)}] $site_width]
-puts [format "channel: 2 x %d inputs x %d hold buffers x %.4f um2 + %d read bits x %.4f um2 = %.1f um2,\
-    at %.0f%% over %.1f um plus 2 x %.2f um halo: %.3f um" $table_inputs $hold_buffers_per_input $hold_area \
-    $table_outputs $register_bit_area $channel_cells [expr {100 * $channel_density}] $table_height $macro_halo $channel]
+proc channel_width {master {skip {}}} {
+    global macro_halo hold_buffers_per_input hold_area register_bit_area channel_density site_width
+    set height [microns [$master getHeight]]
+    lassign [macro_pin_counts $master $skip] inputs outputs
+    set cells [expr {2 * $inputs * $hold_buffers_per_input * $hold_area + $outputs * $register_bit_area}]
+    set width [snap_up [expr {2 * $macro_halo + $cells / ($height * $channel_density)}] $site_width]
+    puts [format "channel of %s: 2 x %d inputs x %d hold buffers x %.4f um2 + %d read bits x %.4f um2 = %.1f um2,\
+        at %.0f%% over %.1f um plus 2 x %.2f um halo: %.3f um" [$master getName] $inputs $hold_buffers_per_input \
+        $hold_area $outputs $register_bit_area $cells [expr {100 * $channel_density}] $height $macro_halo $width]
+    return $width
+}
+
+set frame_master [$db findMaster $frame_macro]
+set table_width [microns [$frame_master getWidth]]
+set table_height [microns [$frame_master getHeight]]
+set channel [channel_width $frame_master]
 
 # The ingest logic stands between the stream pins and the buffer's pin edge,
 # with hold buffers on the buffer's inputs.
@@ -159,6 +182,20 @@ proc strap_clear {x spans} {
     return 1
 }
 
+# The bus pins' x on M5 tracks clear of the straps, spread evenly from x1 to x2
+proc bus_slots {x1 x2 slots} {
+    global track_step
+    set free_tracks {}
+    for {set x [expr {0.012 + $track_step * ceil(($x1 - 0.012) / $track_step)}]} {$x <= $x2} {set x [expr {$x + $track_step}]} {
+        if {[under_strap $x 0.036]} continue
+        lappend free_tracks $x
+    }
+    if {[llength $free_tracks] < $slots} { fail "[llength $free_tracks] M5 tracks for $slots bus pins" }
+    lmap i [lsearch -all [lrepeat $slots 0] 0] {
+        lindex $free_tracks [expr {round($i * ([llength $free_tracks] - 1) / double($slots - 1))}]
+    }
+}
+
 proc clear_position {x spans step} {
     for {set tries 0} {$tries < 100} {incr tries} {
         if {[strap_clear $x $spans]} { return $x }
@@ -167,12 +204,7 @@ proc clear_position {x spans step} {
     fail "no position near $x keeps the macro pins clear of the straps"
 }
 
-set south_row_y [snap_up [expr {$core_margin + $band_height + $macro_halo}] $track_step]
-set north_row_y [snap_down [expr {$core_margin + $core_height - $band_height - $macro_halo - $table_height}] $track_step]
-set middle [expr {$north_row_y - $south_row_y - $table_height - 2 * $macro_halo}]
-puts [format "table rows: south at %.3f um, north at %.3f um, %.2f um of logic between them" $south_row_y $north_row_y $middle]
-
-# Table rows
+# Frame span
 set pair_spans [list 0 $table_width [expr {$table_width + $channel}] $table_width]
 set pair_x {}
 set x [expr {$core_margin + $tables_x}]
@@ -181,15 +213,103 @@ foreach pair $table_windows {
     lappend pair_x $x
     set x [expr {$x + $pair_width + 2 * $macro_halo}]
 }
-foreach rail $table_rails row_y [list $north_row_y $south_row_y] {
-    foreach pair $table_windows x $pair_x {
-        lassign $pair west_window east_window
-        place_fixed [macro_instance $table_macro $rail/$west_window] $x $row_y MY
-        place_fixed [macro_instance $table_macro $rail/$east_window] [expr {$x + $table_width + $channel}] $row_y R0
-    }
-}
 set tables_x [expr {[lindex $pair_x 0] - $core_margin}]
 set tables_end [expr {[lindex $pair_x end] + $pair_width - $core_margin}]
+
+# Table macros
+# Narrower table macros spread over the frame's span, and the channels between
+# facing macros take the width that they give back, less one M5 strap pitch
+# for the moves that keep their supply pin ends clear of the straps.
+set table_master [$db findMaster $table_macro]
+set macro_width [microns [$table_master getWidth]]
+set macro_height [microns [$table_master getHeight]]
+set macro_x $pair_x
+set macro_channel $channel
+if {$table_master ne $frame_master} {
+    set windows [llength $table_windows]
+    set span [expr {$tables_end - $tables_x}]
+    set macro_channel [snap_down [expr {($span - 2 * $windows * $macro_width - 2 * ($windows - 1) * $macro_halo
+        - [dict get $m5_strap pitch]) / $windows}] $site_width]
+    set needed [channel_width $table_master [tied_pins [macro_instance $table_macro [lindex $table_rails 0]/[lindex $table_windows 0 0]]]]
+    if {$macro_channel < $needed} { fail [format "channel %.3f um between %s, %.3f um needed" $macro_channel $table_macro $needed] }
+
+    # The memory bus runs over the rows on M5 from pins at the base's places.
+    # Where a macro's pins lay across an M5 track and a bus wire ran within
+    # two tracks of them, the router left hundreds of violations at that pin
+    # edge (runs g006 and g007). Each pair moves until its pins lie between M5
+    # tracks and no bus wire is within one track of its pin edges.
+    set bus_x [bus_slots [expr {$core_margin + $tables_x}] [expr {$core_margin + $tables_end}] \
+        [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] mbus_in*]] + 1}]]
+    set pin_depth [microns [[[lindex [$table_master getMTerms] 0] getBBox] dx]]
+    proc edge_clear {west_edge east_edge} {
+        global bus_x pin_depth track_step bus_pin_edge_clearance
+        foreach {low high} [list [expr {$west_edge - $pin_depth}] $west_edge $east_edge [expr {$east_edge + $pin_depth}]] {
+            set track [expr {0.012 + $track_step * ceil(($low - 0.012) / $track_step - 1e-6)}]
+            if {$track <= $high + 1e-6} { return 0 }
+        }
+        foreach edge [list $west_edge $east_edge] {
+            foreach x $bus_x {
+                if {abs($x - $edge) < $bus_pin_edge_clearance} { return 0 }
+            }
+        }
+        return 1
+    }
+
+    # The channel narrows a site at a time until both pairs find such places
+    # within the span.
+    set span_end [expr {$core_margin + $tables_end}]
+    set placed 0
+    for {set narrowed 0} {$narrowed < 100 && !$placed} {incr narrowed} {
+        set channel_try [expr {$macro_channel - $narrowed * $site_width}]
+        if {$channel_try < $needed} break
+        set spans [list 0 $macro_width [expr {$macro_width + $channel_try}] $macro_width]
+        set pair_span [expr {2 * $macro_width + $channel_try}]
+        set macro_x {}
+        set x [expr {$core_margin + $tables_x}]
+        foreach pair $table_windows {
+            while {$x + $pair_span <= $span_end} {
+                set x [clear_position $x $spans $site_width]
+                if {[edge_clear [expr {$x + $macro_width}] [expr {$x + $macro_width + $channel_try}]]} break
+                set x [expr {$x + $site_width}]
+            }
+            lappend macro_x $x
+            set x [expr {$x + $pair_span + 2 * $macro_halo}]
+        }
+        set placed [expr {[lindex $macro_x end] + $pair_span <= $span_end + 1e-6}]
+    }
+    if {!$placed} { fail "no channel width keeps the table macros' pin edges clear of the bus and straps" }
+    set macro_channel $channel_try
+    set macro_end [expr {[lindex $macro_x end] + 2 * $macro_width + $macro_channel}]
+    if {$macro_end > $core_margin + $tables_end + 1e-6} { fail [format "table macros end at %.3f um, past the span" $macro_end] }
+    puts [format "table macros: %s at %.3f x %.3f um, pins %.3f um deep, channels %.3f um, pairs at %s um" $table_macro \
+        $macro_width $macro_height $pin_depth $macro_channel [join [lmap x $macro_x { format %.3f $x }] " and "]]
+}
+
+set south_row_y [snap_up [expr {$core_margin + $band_height + $macro_halo}] $track_step]
+set north_row_y [snap_down [expr {$core_margin + $core_height - $band_height - $macro_halo - $macro_height}] $track_step]
+
+# A row turned north to south has its pins mirrored about the macro's middle,
+# off the M4 tracks that the pins of an upright row sit on, so it moves up by
+# the difference. The router found no access to any of them without it.
+set track_offset 0.012
+foreach row {north south} orients $table_orients {
+    if {[lindex $orients 0] ni {R180 MX}} continue
+    set shift [expr {fmod(2 * $track_offset - $macro_height + 1000 * $track_step, $track_step)}]
+    set ${row}_row_y [expr {[set ${row}_row_y] + $shift}]
+    puts [format "table rows: the %s row moves up %.3f um onto the M4 tracks" $row $shift]
+}
+set middle [expr {$north_row_y - $south_row_y - $macro_height - 2 * $macro_halo}]
+puts [format "table rows: south at %.3f um, north at %.3f um, %.2f um of logic between them" $south_row_y $north_row_y $middle]
+
+foreach rail $table_rails row_y [list $north_row_y $south_row_y] orients $table_orients {
+    lassign $orients west_orient east_orient
+    foreach pair $table_windows x $macro_x {
+        lassign $pair west_window east_window
+        place_fixed [macro_instance $table_macro $rail/$west_window] $x $row_y $west_orient
+        place_fixed [macro_instance $table_macro $rail/$east_window] [expr {$x + $macro_width + $macro_channel}] $row_y \
+            $east_orient
+    }
+}
 
 # Buffer macro
 set buffer_inst ""
@@ -204,6 +324,46 @@ place_fixed $buffer_inst $buffer_x $buffer_y R0
 
 foreach inst $macros {
     if {[$inst getPlacementStatus] ne "FIRM"} { fail "macro [$inst getName] not placed" }
+}
+
+# TIED TABLE PINS
+# Synthesis ties every table macro pin of one value to a single cell, whose net
+# would run across both rows. Each macro gets a tie cell of its own, which
+# placement puts beside its pins, and cell and net are held against repair.
+set old_ties {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $table_macro} continue
+    set tied {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend tied [[[$driver getInst] getMaster] getName] $iterm
+        dict set old_ties [[$driver getInst] getName] [$driver getInst]
+    }
+    dict for {master iterms} $tied {
+        set kind [string tolower [string range $master 3 4]]
+        set name [string map {/ _ . _} [plain_name [$inst getName]]]
+        set tie [odb::dbInst_create $block [$db findMaster $master] ${name}_tie$kind]
+        set net [odb::dbNet_create $block ${name}_$kind]
+        [lindex [$tie getITerms] [lsearch -exact [lmap term [$tie getITerms] { [$term getMTerm] getSigType }] SIGNAL]] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $tie setDoNotTouch 1
+        $net setDoNotTouch 1
+        puts "tie: [llength $iterms] pins of [plain_name [$inst getName]] on ${name}_$kind"
+    }
+}
+foreach inst [dict values $old_ties] {
+    set net [[lindex [$inst getITerms] [lsearch -exact [lmap term [$inst getITerms] { [$term getMTerm] getSigType }] SIGNAL]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        puts "tie [$inst getName] left without loads, removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
 }
 
 # REGIONS
@@ -233,9 +393,19 @@ if {![llength $bank_cells]} { fail "no cells under $bank_instance" }
 set bank_side [expr {sqrt(([instance_area $bank_cells] + $bank_eco_area) / $bank_density)}]
 set bank_height [snap_up $bank_side [expr {2 * $row_height}]]
 set bank_width [snap_up $bank_side $site_width]
+if {[llength $frozen_bank_fence]} { lassign $frozen_bank_fence bank_width bank_height }
 set bank_x [snap_down [expr {$core_margin + ($tables_x + $tables_end - $bank_width) / 2}] $site_width]
 set bank_y [snap_down [expr {$core_margin + ($core_height - $bank_height) / 2}] [expr {2 * $row_height}]]
 make_fence bank_select EXCLUSIVE $bank_x $bank_y [expr {$bank_x + $bank_width}] [expr {$bank_y + $bank_height}] $bank_cells
+
+# East zone
+# A layout may hold the east units to their zone, east of the tables' span,
+# in global placement.
+if {$east_units_fenced} {
+    set east_x [expr {$core_margin + $tables_end + $macro_halo}]
+    make_fence east_zone INCLUSIVE $east_x $core_margin [expr {$core_margin + $core_width}] \
+        [expr {$core_margin + $core_height}] [unit_cells $units $east_units]
+}
 
 # The bank mux and register of each window stay in the channel between the
 # window's macros, next to their read pins. These regions are inclusive, so
@@ -276,7 +446,57 @@ foreach rail $table_rails row_y [list $north_row_y $south_row_y] {
         set east [macro_instance $table_macro $rail/$east_window]
         set x1 [expr {[microns [[$west getBBox] xMax]] + $macro_halo}]
         set x2 [expr {[microns [[$east getBBox] xMin]] - $macro_halo}]
-        make_fence ${rail}_${west_window} INCLUSIVE $x1 $row_y $x2 [expr {$row_y + $table_height}] [read_cone [list $west $east]]
+        make_fence ${rail}_${west_window} INCLUSIVE $x1 $row_y $x2 [expr {$row_y + $macro_height}] [read_cone [list $west $east]]
+    }
+}
+
+# WINDOW SUMS IN THE CHANNELS
+# A layout may put each rail's window sums in its channels instead of between
+# the rows, the lanes split evenly over the windows in order. Each lane's sum
+# registers join the channel's region with the logic that feeds them back to
+# the bank registers.
+proc fan_in_logic {insts} {
+    set found {}
+    set seen [dict create]
+    set queue {}
+    foreach inst $insts {
+        lappend queue [[$inst findITerm D] getNet]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {[dict exists $seen [$inst getId]] || [is_flop $inst] || [[$inst getMaster] isBlock]} continue
+        dict set seen [$inst getId] 1
+        lappend found $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+        }
+    }
+    return $found
+}
+
+if {$window_sums_in_channels} {
+    foreach rail $table_rails {
+        lassign $window_sum_register register_name lane_bits
+        set lanes [dict create]
+        foreach inst [$block getInsts] {
+            if {[regexp "^$rail/$register_name\\\[(\\d+)\\\]" [plain_name [$inst getName]] -> bit]} {
+                dict lappend lanes [expr {$bit / $lane_bits}] $inst
+            }
+        }
+        if {![dict size $lanes]} { fail "no $register_name registers under $rail" }
+        set per_window [expr {int(ceil([dict size $lanes] / double([llength $table_windows])))}]
+        foreach lane [lsort -integer [dict keys $lanes]] {
+            set pair [lindex $table_windows [expr {$lane / $per_window}]]
+            set group [$block findGroup ${rail}_[lindex $pair 0]]
+            set registers [dict get $lanes $lane]
+            set logic [fan_in_logic $registers]
+            foreach inst [concat $registers $logic] { $group addInst $inst }
+            puts [format "window sum %s lane %d: %d registers and %d cells, %.1f um2, in the channel of %s" $rail $lane \
+                [llength $registers] [llength $logic] [instance_area [concat $registers $logic]] [join $pair " and "]]
+        }
     }
 }
 
@@ -301,20 +521,15 @@ proc bus_order {names} {
 
 # South and north: mbus_in[k] and mbus_out[k] share an x on M5, over the table
 # rows, clear of the M5 straps so that each bit runs straight through.
-set free_tracks {}
-for {set x [expr {0.012 + $track_step * ceil(($band_x1 - 0.012) / $track_step)}]} {$x <= $band_x2} {set x [expr {$x + $track_step}]} {
-    if {[under_strap $x 0.036]} continue
-    lappend free_tracks $x
-}
 set south_names [bus_order [pin_names mbus_in*]]
 set north_names [bus_order [pin_names mbus_out*]]
 set middle_bit [expr {[llength $south_names] / 2}]
 set south_names [linsert $south_names $middle_bit bus_clk]
 set slots [llength $south_names]
-if {[llength $free_tracks] < $slots} { fail "[llength $free_tracks] M5 tracks for $slots bus pins" }
+set bus_x [bus_slots $band_x1 $band_x2 $slots]
 set pin_size [list 0.024 $pin_length]
 for {set i 0} {$i < $slots} {incr i} {
-    set x [lindex $free_tracks [expr {round($i * ([llength $free_tracks] - 1) / double($slots - 1))}]]
+    set x [lindex $bus_x $i]
     set name [lindex $south_names $i]
     place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x [expr {$pin_length / 2}]] -pin_size $pin_size
     if {$name eq "bus_clk"} continue

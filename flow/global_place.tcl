@@ -9,6 +9,18 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+set placement_options {}
+if {$place_routability_driven} { lappend placement_options -routability_driven }
+global_placement -timing_driven {*}$placement_options -density $place_density
+
+# The east zone's fence guides global placement only. Legalization keeps
+# every cell outside a group out of a region, so left in place it pushed the
+# tree's leaf buffers to the zone's edge, 85 um from their registers (run g008).
+set block [ord::get_db_block]
+set group [$block findGroup east_zone]
+if {$group ne "NULL"} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy [$block findRegion east_zone]
+}
 
 write_db $results_dir/3_1_gpl.odb

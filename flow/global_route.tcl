@@ -22,6 +22,10 @@ route_globally $results_dir/reports/5_1_congestion.rpt
 # The routes are made again afterwards, in full, so that the overflow of the
 # final ones is known.
 estimate_parasitics -global_routing
+if {$port_budgets_on_routes} {
+    read_built_constraints
+    estimate_parasitics -global_routing
+}
 report_clock_slacks 5_1_grt_before_repair
 
 repair_design

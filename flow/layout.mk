@@ -12,10 +12,11 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/3_3_place.v
 # A layout with power recovery names the workload's activity table
 # (LAYOUT_ACTIVITY); the layout tool's own options come from LAYOUT_HOOKS.
 LAYOUT_ACTIVITY ?=
-LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR) \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) MOD_PERIOD=$(MOD_PERIOD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+LAYOUT_SDC_EXTRA ?=
+LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SDC_EXTRA="$(LAYOUT_SDC_EXTRA)" LAYOUT_RESULTS=$(LAYOUT_DIR) \
+	LAYOUT_SETTINGS="$(LAYOUT_SETTINGS)" MOD_PERIOD=$(MOD_PERIOD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	LAYOUT_ACTIVITY=$(LAYOUT_ACTIVITY)
-LAYOUT_COMMON = flow/config.tcl flow/common.tcl $(LAYOUT_SETTINGS)
+LAYOUT_COMMON = flow/config.tcl flow/common.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC_EXTRA)
 
 # One stage with its log, which ends with the stage's run time
 define layout_stage
@@ -145,9 +146,9 @@ $(FINAL_VIEWS) &: $(STAMPS)/$(LAYOUT_STAMP)_final.sha
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+	$(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_BLACK_BOXES = fakeram7_128x64 fakeram_256x64
+GDS_BLACK_BOXES = $(MACROS)
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py
 	mkdir -p $(LAYOUT_LOGS)

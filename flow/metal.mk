@@ -1,13 +1,9 @@
 # METAL-ONLY REVISION
-# The ECO's patched RTL, synthesized onto the spare masters alone, gives the
-# cones that the metal stage builds from the base's own spare cells on the
-# routed base database. Its final stage, GDS and checks run in its own folder
-# as for the ECO revision.
 METAL_CONFIG := signoff/anatase_mod_metal.toml
 METAL_LAYOUT_DIR := $(METAL_DIR)/layout
 METAL_PATCH := $(METAL_DIR)/patch.tcl
 METAL_STAMP := $(subst /,_,$(METAL_LAYOUT_DIR))
-SPARE_SETTINGS := flow/spares.tcl
+SPARE_SETTINGS ?= flow/spares.tcl
 
 # $(call metal_patch,ROUTED NETLIST,PATCH)
 define metal_patch
@@ -16,7 +12,7 @@ define metal_patch
 		$(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
 		--hold scan_en=0 --quiet 'scan_.*' --quiet mod_clk --quiet bus_clk --scan-output scan_out --spare 'spare_.*' \
 		--out $(2) >$(2:.tcl=.log) || { cat $(2:.tcl=.log); exit 1; }
-	python3 scripts/spare_count --patch $(2) --settings $(SPARE_SETTINGS)
+	python3 scripts/spare_count --patch $(2) $(addprefix --settings ,$(SPARE_SETTINGS))
 endef
 
 STAMP_FILES_metal_patch = $(METAL_SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.v scripts/eco_patch.py scripts/spare_count $(SPARE_SETTINGS)
@@ -43,6 +39,14 @@ endif
 .PHONY: metal-spare-count
 metal-spare-count: $(METAL_SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(call metal_patch,$(PLACED_NETLIST),$(METAL_DIR)/placed/patch.tcl)
+
+# Each spare group's share of the cone: the cells whose aims, taken as the
+# metal stage takes them on the placed layout, lie nearest to the group
+.PHONY: spare-shares
+spare-shares: metal-spare-count $(LAYOUT_DIR)/3_3_place.odb scripts/spare_shares.tcl
+	CHECK_DESIGN=$(LAYOUT_DIR)/3_3_place.odb SHARE_PATCH=$(METAL_DIR)/placed/patch.tcl $(LAYOUT_ENV) $(PNR) \
+		scripts/spare_shares.tcl >$(LAYOUT_LOGS)/spare_shares.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/spare_shares.log; exit 1; }
+	grep -E '^(cone|share)' $(LAYOUT_LOGS)/spare_shares.log
 
 METAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(METAL_LAYOUT_DIR) -o $(METAL_LAYOUT_DIR)/5_2_route.odb
 METAL_CHECKS = $(METAL_MAKE) CHECKS_DIR=$(METAL_DIR)/checks SIM_LIST=$(ECO_SIM_LIST) LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) \

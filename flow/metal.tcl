@@ -21,15 +21,12 @@ global_route -start_incremental
 
 # The base holds its tie nets against repair, and the change moves pins on them.
 foreach net [$block getNets] {
-    if {[regexp {^spare_\w+_(lo|hi)$} [$net getName]]} { $net setDoNotTouch 0 }
+    if {[spare_tie_net $net]} { $net setDoNotTouch 0 }
 }
 
 # SPARES
 # A spare is free while every input sits on a tie net of its group and its
 # output drives nothing.
-proc tie_net {net} {
-    expr {$net ne "NULL" && [regexp {^spare_\w+_(lo|hi)$} [$net getName]]}
-}
 
 set free [dict create]
 set low_ties {}
@@ -46,7 +43,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
-        if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && ![tie_net $net]} { set used 1 }
+        if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && ![spare_tie_net $net]} { set used 1 }
         if {[$iterm isOutputSignal] && $net ne "NULL" && ![is_flop $inst] && [llength [$net getITerms]] > 1} { set used 1 }
     }
     if {!$used} { dict lappend free $master $inst }
@@ -84,52 +81,11 @@ foreach name $eco_swept {
 }
 
 # AIMS
-# Each cell of the patch aims at the mean of the centres of the nets that it
-# joins, over the placed pins that stay and, in a few rounds, over the other
-# patch cells' aims.
 set leaving [dict create]
 foreach name [concat $eco_removed_registers $eco_swept] { dict set leaving $name 1 }
 set patch_master [dict create]
 foreach cell $eco_cells { dict set patch_master {*}$cell }
-set cell_nets [dict create]
-set net_cells [dict create]
-foreach connection $eco_connections {
-    lassign $connection cell pin net
-    dict lappend cell_nets $cell $net
-    dict lappend net_cells $net $cell
-}
-
-proc placed_span {net_name} {
-    set net [[ord::get_db_block] findNet $net_name]
-    if {$net eq "NULL"} { return {} }
-    set points {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $::leaving [$inst getName]] || [tie_net [$iterm getNet]]} continue
-        lappend points [centre $inst]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return $points
-}
-
-set aims [dict create]
-for {set round 0} {$round < 8} {incr round} {
-    dict for {cell nets} $cell_nets {
-        set spans {}
-        foreach net [lsort -unique $nets] {
-            set points [placed_span $net]
-            foreach other [dict get $net_cells $net] {
-                if {$other ne $cell && [dict exists $aims $other]} { lappend points [dict get $aims $other] }
-            }
-            lappend spans $points
-        }
-        set aim [mean_span_middle $spans]
-        if {$aim ne ""} { dict set aims $cell $aim }
-    }
-}
+set aims [patch_aims $eco_connections $leaving]
 
 # MAPPING
 # Registers take their spares first, as they are the fewest. Each cell takes

@@ -9,7 +9,8 @@ proc corner_libraries {process} {
         }
     }
     # The macros have a typical view only, which serves every corner.
-    lappend files $::platform_dir/lib/NLDM/fakeram7_128x64.lib $::platform_dir/lib/NLDM/fakeram_256x64.lib
+    foreach macro $::macro_masters { lappend files $::platform_dir/lib/NLDM/$macro.lib }
+    return $files
 }
 
 proc read_corners {} {
@@ -284,4 +285,55 @@ proc mean_span_middle {spans} {
     }
     if {!$count} { return "" }
     list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# PATCH AIMS
+# Each cell of a patch aims at the mean of the centres of the nets that it
+# joins, over the placed pins that stay and, in a few rounds, over the other
+# patch cells' aims. Pins of cells that leave and pins on spare tie nets do
+# not count.
+proc spare_tie_net {net} {
+    expr {$net ne "NULL" && [regexp {^spare_\w+_(lo|hi)$} [$net getName]]}
+}
+
+proc placed_span {net_name leaving} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} { return {} }
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $leaving [$inst getName]] || [spare_tie_net [$iterm getNet]]} continue
+        lappend points [centre $inst]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+proc patch_aims {connections leaving} {
+    set cell_nets [dict create]
+    set net_cells [dict create]
+    foreach connection $connections {
+        lassign $connection cell pin net
+        dict lappend cell_nets $cell $net
+        dict lappend net_cells $net $cell
+    }
+    set aims [dict create]
+    for {set round 0} {$round < 8} {incr round} {
+        dict for {cell nets} $cell_nets {
+            set spans {}
+            foreach net [lsort -unique $nets] {
+                set points [placed_span $net $leaving]
+                foreach other [dict get $net_cells $net] {
+                    if {$other ne $cell && [dict exists $aims $other]} { lappend points [dict get $aims $other] }
+                }
+                lappend spans $points
+            }
+            set aim [mean_span_middle $spans]
+            if {$aim ne ""} { dict set aims $cell $aim }
+        }
+    }
+    return $aims
 }

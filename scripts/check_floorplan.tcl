@@ -142,11 +142,11 @@ puts "bus pins: $aligned of $bits bits with mbus_in and mbus_out at the same x"
 if {!$bits || $aligned != $bits} { miss "$aligned of $bits bus bits aligned" }
 
 # MACRO ORIENTATION
-# A macro's pins all lie on one edge. The side is read from where its clock
-# pin lies within its outline.
+# A macro's pins all lie on one edge. The side is read from where its first
+# clock pin lies within its outline.
 proc pin_side {inst} {
     set box [$inst getBBox]
-    set pin [[$inst findITerm clk] getBBox]
+    set pin [[lindex [macro_clock_iterms $inst] 0] getBBox]
     set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
     expr {$centre - [$box xMin] < [$box xMax] - $centre ? "west" : "east"}
 }
@@ -159,19 +159,23 @@ proc find_macro {master path} {
 }
 
 set rows {}
-foreach rail $table_rails {
+foreach rail $table_rails orients $table_orients {
     foreach pair $table_windows {
         lassign $pair west_window east_window
         set west [find_macro $table_macro $rail/$west_window]
         set east [find_macro $table_macro $rail/$east_window]
         if {$west eq "" || $east eq ""} { miss "no macros for $rail $pair"; continue }
         set name "$rail/$west_window and $east_window"
+        if {[list [$west getOrient] [$east getOrient]] ne $orients} {
+            miss "$name stand at [$west getOrient] and [$east getOrient], planned [join $orients " and "]"
+        }
         if {[[$west getBBox] xMax] > [[$east getBBox] xMin]} { miss "$name are not west and east of each other" }
         if {[[$west getBBox] yMin] != [[$east getBBox] yMin]} { miss "$name are not in one row" }
         if {[pin_side $west] ne "east" || [pin_side $east] ne "west"} {
             miss "$name do not face each other (pins [pin_side $west] and [pin_side $east])"
         } else {
-            puts "macros: $name face each other across [format %.2f [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]] um"
+            puts "macros: $name face each other at [$west getOrient] and [$east getOrient] across [format %.2f \
+                [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]] um"
         }
         dict lappend rows $rail [[$west getBBox] yMin]
     }
@@ -302,6 +306,11 @@ foreach macro $macros {
     lassign [$macro getLocation] x y
     lappend outline "macro [plain_name [$macro getName]] [[$macro getMaster] getName] $x $y [$macro getOrient]"
 }
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend outline "region [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+}
 set outline [lsort -dictionary $outline]
 
 # Entries by kind and name. A pin with several boxes keeps them all, sorted.
@@ -315,7 +324,8 @@ proc outline_entries {lines source} {
         if {[regexp {^units [0-9]+$} $line] || [regexp {^die( -?[0-9]+){4}$} $line]} {
             set width 1
         } elseif {[regexp {^pin \S+ (none|\S+( -?[0-9]+){4})$} $line]
-                  || [regexp {^macro \S+ \S+( -?[0-9]+){2} (R0|R90|R180|R270|MX|MY|MXR90|MYR90)$} $line]} {
+                  || [regexp {^macro \S+ \S+( -?[0-9]+){2} (R0|R90|R180|R270|MX|MY|MXR90|MYR90)$} $line]
+                  || [regexp {^region \S+( -?[0-9]+){4}$} $line]} {
             set width 2
         } else {
             miss "line $number of $source is not understood: $line"
@@ -351,10 +361,21 @@ puts [format "outline: die %.3f x %.3f um, %d pins and %d macros listed in %s" [
     $pins [llength $macros] $outline_file]
 
 # Both listings are walked, so that a missing or an extra pin or macro counts
-# as well as one that moved.
+# as well as one that moved. Only the entries that outline_reference_keys
+# names are compared.
+proc compared_entries {entries} {
+    dict filter $entries script {key value} {
+        set wanted 0
+        foreach pattern $::outline_reference_keys {
+            if {[string match $pattern $key]} { set wanted 1 }
+        }
+        set wanted
+    }
+}
+
 if {$reference ne ""} {
-    set own [outline_entries $outline $outline_file]
-    set expected [outline_entries $reference_lines $reference]
+    set own [compared_entries [outline_entries $outline $outline_file]]
+    set expected [compared_entries [outline_entries $reference_lines $reference]]
     set differences 0
     foreach key [lsort -dictionary -unique [concat [dict keys $own] [dict keys $expected]]] {
         if {![dict exists $expected $key]} {
@@ -371,7 +392,7 @@ if {$reference ne ""} {
     if {$differences} {
         puts "outline: $differences differences from the reference $reference"
     } else {
-        puts "outline: $pins pins and [llength $macros] macros equal the reference $reference"
+        puts "outline: [dict size $own] entries ($outline_reference_keys) equal the reference $reference"
     }
 }
 

@@ -170,7 +170,7 @@ class Netlist:
         master = self.cells[name][0]
         if master.startswith("ICG"):
             return "gate"
-        if master.startswith("fakeram"):
+        if master.startswith(("fakeram", "fakeregfile")):
             return "macro"
         if "CLK" in self.library.inputs[master]:
             return "register"

@@ -102,7 +102,7 @@ def main():
             raise SystemExit(f"spare_map: no LEF size for {master}")
         w, h = (value * units for value in sizes[master])
         spare = re.match(r"spare_([a-z]+)(\d*)_", name)
-        if master.startswith("fakeram"):
+        if master.startswith(("fakeram", "fakeregfile")):
             fill(x, y, w, h, 2)
         elif spare:
             colour = GRID_COLOUR if spare.group(1) == "grid" else GROUP_COLOUR.get(spare.group(1), GRID_COLOUR)
