@@ -18,7 +18,14 @@ R20, from a review of release 1.1, need routed layouts and are covered
 outside CI, as are S1 to S3 from the review of the speed grade's plan and R21
 to R24 from a review of release 1.2. M1 to M4 come from a review of the plan's
 section on spare cells and the metal-only ECO, and are covered by the metal
-revision's runs and, for M1, by CI.
+revision's runs and, for M1, by CI. D1 to D5 come from a review of the plan's
+section Register-file derivative, and are covered by the derivative's runs.
+The port test (``make regfile-ports``) also covers the split clock gates of D1
+and D3 in the simulator. It checks that no table macro has both ports enabled
+in one cycle, that the active macro is never written, and that each macro
+clock pulses only while its gate is meant to be open. It was seen failing on
+a shaper with one gate on both clock pins, which
+``make regfile-ports-one-gate`` repeats.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +322,64 @@ revision's runs and, for M1, by CI.
      - minor
      - The metal stage routes on M2 to M7 as the base does.
      - the metal sign-off's routing layers check
+   * - D1
+     - Register-file derivative: one gate on both clock pins clocks both
+       ports of every active macro. The view charges 1.345 pJ on each edge of
+       ``rclk`` and of ``wclk``, so an active macro draws about 7.4 mW instead
+       of 4.4 mW and the block about 63 mW instead of 51 mW. Scaled with the
+       power, the base's drop of 1.84% reaches about 2.3%, over the 2% limit.
+     - serious
+     - A read gate and a write gate per macro, both with the test enable on
+       ``scan_en``, in a derivative file of the shaper as well as the
+       wrapper. The active macro's write clock and the shadow macro's read
+       clock stand still, so the macros take the base's clock edges per
+       cycle.
+     - the derivative's sign-off power by class against the base's and its
+       static IR drop, an early IR run on the placed derivative,
+       ``make regfile-ports``
+   * - D2
+     - Register-file derivative: the base's die cannot hold 50% starting
+       utilization with the smaller macros. The base's 6,828 um2 of cells,
+       eight register files at 280.9 um2 and the 702 um2 buffer fill the
+       base's core to 46.9%, and the floorplan stage stops when the core is
+       more than 2 points off 50%.
+     - serious
+     - The derivative's target is 47%, fixed by the SoC slot and stated with
+       its reason in its settings and the plan. No cell is added. Run g001
+       reads 47.07%.
+     - the derivative's floorplan stage (run g001) and
+       ``make regfile-check-floorplan`` at 47%
+   * - D3
+     - Register-file derivative: no gate of the base's size drives both clock
+       pins within the clock slew targets. At about 52 fF ICGx5 gives about
+       128 ps at SS and 84 ps at TT against 77 and 60 ps. Only the kit's
+       largest SLVT gate passes, and its clock input, almost three times
+       ICGx5's, loads the trunk whose table-gate pin already reads 58.0 ps at
+       TT (run b004).
+     - moderate
+     - One gate per clock pin (D1), so each gate keeps the base's 25 fF.
+     - ``make regfile-clock-report`` at SS, TT and FF in both modes,
+       ``make regfile-ports``
+   * - D4
+     - Register-file derivative: flipping every macro north to south turns the
+       north row's read pins away from the window sums. At R0 the read data
+       lie at the south end of the pin edge, which in the north row already
+       faces the middle. Flipped, they land about 25 um from the middle, next
+       to the north bus band.
+     - moderate
+     - Only the south row is flipped (R180 west, MX east). The north row keeps
+       MY and R0, and the plan states all four orientations.
+     - ``make regfile-check-floorplan`` on the macro orientations, the placed
+       timing of the table read paths
+   * - D5
+     - Register-file derivative: the space between the table rows was
+       overstated. The floorplan script's formulas give 20.78 um, about
+       1,730 um2 beside the bank-select fence, not 23 um, and 44.78 um in the
+       base, not 47 um.
+     - minor
+     - Figures corrected from run g001's floorplan report. The window sums
+       and ``u_align`` take about 516 um2 of the region before placement. If
+       the region overflows at global route, a second designed layout is
+       tried once.
+     - the floorplan stage's report (run g001), the placed utilization of
+       the region between the rows

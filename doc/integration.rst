@@ -410,6 +410,56 @@ run w010 comes 240.3 ps later at SS and 140.7 ps later at FF. Counted from that
 arrival, the framer inputs meet hold with the budget's minimum delay of 0 ps, as the sign-off
 port budgets show.
 
+Register-file derivative
+------------------------
+
+The register-file derivative is for an SoC whose memory set has the kit's
+two-port register file at 128x64 (``fakeregfile_128x64``) in place of the
+single-port SRAM. It is the base's function, clocks, port budgets and
+testbench on eight register files, and it takes the base's place on the
+chip: the die, every pin with its order, layer and coordinates, the supply
+pins on M8 and M9 and the buffer macro are the base's, and its abstract LEF
+has the base's outline and pins. Only the table rows inside change (run
+g009, ``runs/020_register_file.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base
+     - Register-file derivative
+   * - Table macros
+     - ``fakeram7_128x64``, 16.72 x 21.6 um, one port
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um, read and write ports
+   * - Table clock gates
+     - one per macro
+     - one on each clock pin (``rclk``, ``wclk``), test enable on ``scan_en``
+   * - Write mask
+     - none
+     - every bit tied high by a tie cell of each macro's own
+   * - Stated macro power for sign-off
+     - 1.2 mW a table, 0.6 mW the buffer
+     - the same, added to the register files' own Liberty power
+   * - Power at SS on the workload (sign-off)
+     - 51.32 mW (b004)
+     - 51.05 mW (g009)
+   * - Static IR drop at SS, worst point (estimate)
+     - 1.84% VDD, 1.81% VSS, at ``u_shape_i.u_w0b1``
+     - 1.49% VDD, 1.39% VSS, at ``u_shape_i.u_w0b1``
+   * - Setup at SS, hold at FF (sign-off)
+     - +33.6 ps, +5.4 ps
+     - +26.6 ps, +7.1 ps
+   * - Spare cells
+     - 285 spares, 32 ties
+     - 248 spares, 28 ties, the groups sized on the derivative's own layout
+
+The top level needs no change to take the derivative: the outline, pins,
+budgets and the supply pins are the base's. It must use the derivative's own
+Liberty views, SPEF, netlist and GDS, and its SoC's register-file views. The
+register files' timing views are typical only, like the SRAMs', and the SDC
+derates them by 10% (``constraints/regfile.sdc``, read after the mode's SDC).
+Power and IR figures rest on the stated macro powers and are estimates.
+
 Test
 ----
 
@@ -626,7 +676,7 @@ Handed-over views
 
 ``make handoff`` writes the views of each layout from its routed database
 into a folder of its own, ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/metal``,
-``build/handoff/compact`` and ``build/handoff/fast``. The speed grade's
+``build/handoff/compact``, ``build/handoff/fast`` and ``build/handoff/regfile``. The speed grade's
 manifest also states its ``mod_clk`` period, which its stand-alone SDCs
 are checked to hold.
 

@@ -175,9 +175,10 @@ the longest in the tree. Release 1.2 and earlier checked the SS figure against
 80 ps, derived from an allowance that the flop's own figure exceeded (5.3 ps
 against 5 ps); the target was lowered to 77 ps, and every layout below was
 under it already. The worst ``mod_clk`` pin of each layout, from the
-clock check (base, ECO and compact from release run s008, the speed grade
-from run w010; release 1.2's speed grade, run f002, read 70.8, 48.5 and
-46.6 ps):
+clock check (the base from run b004, whose tree the ECO and metal revisions
+keep, the compact derivative from release run s008 and the speed grade from
+run w010; release 1.2's speed grade, run f002, read 70.8, 48.5 and 46.6 ps,
+and release 1.3's base 70.7, 58.3 and 54.6 ps):
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +187,10 @@ from run w010; release 1.2's speed grade, run f002, read 70.8, 48.5 and
      - SS
      - TT
      - FF
-   * - Base and ECO revision
-     - 70.7 ps
-     - 58.3 ps
-     - 54.6 ps
+   * - Base, ECO and metal revisions
+     - 72.9 ps
+     - 58.0 ps
+     - 51.9 ps
    * - Compact derivative
      - 70.4 ps
      - 47.0 ps
@@ -205,10 +206,12 @@ tree (section Power). ``bus_clk``
 stays under 40 ps at every corner.
 
 Repair follows the tree with the SDC read again, setup at SS and hold at FF
-with both corners loaded. Hold is repaired to a margin of 5 ps: on release
-1.2's speed grade, sign-off read hold at FF 2.4 ps below the flow's final
-timing (4.6 ps on ``bus_clk`` against 7.0 ps), and the margin covers that
-difference with room to spare. Most hold buffers land on the ``mbus_in`` stage 1
+with both corners loaded. Hold is repaired to a margin of 5 ps. On release
+1.2's speed grade sign-off read hold at FF 2.4 ps below the flow's final timing
+(4.6 ps on ``bus_clk`` against 7.0 ps), which the margin covers. It did not
+cover the base in run b003, where sign-off read +2.0 ps at ``s_axis_tdata[30]``
+and the flow +10.2 ps, 8.2 ps apart. The gap is diagnosed in the register-file
+derivative's run record. Most hold buffers land on the ``mbus_in`` stage 1
 inputs, where the 500 ps input budget with the 5% derate leaves each bit about
 20 ps short at FF (run r002).
 
@@ -538,8 +541,9 @@ gates' clock inputs read 60.4 ps at TT once routed, over the clock check's
 60 ps. The base therefore stops a table gate's climb up the tree (section
 Clock trees) below a net whose slew at the gate, estimated at SS from the
 placement, passes 80 ps. Release 1.3 read 76 ps there and 58.3 ps at TT once
-routed. One table macro then leads the flops' mean by 25 ps instead of 60 ps,
-and hold repair covers its inputs.
+routed, and run b004, with the stop, reads 58.0 ps at TT. One table macro
+then leads the flops' mean by 25 ps instead of 60 ps, and hold repair covers
+its inputs.
 
 Cost
 ~~~~
@@ -596,9 +600,214 @@ resized and moved. It is proved equal to the ECO revision's synthesis and
 runs the ECO testbench. The spare check lists the spares that it takes by
 master.
 
-A path of the change that the spares near its aim cannot meet is mended by
-placing the spares better in the base, which stays open until release 1.4,
-and never by new cells in the metal revision.
+The base shipped with these spares in release 1.4 (release run s011 at
+commit ef0363b), so their places are fixed. A path of the change that the
+spares near its aim cannot meet takes spares farther away, as some NAND2
+cells near the ingest registers did in the metal revision, and never new
+cells.
+
+Register-file derivative
+------------------------
+
+The register-file derivative, ``anatase_mod_regfile``, serves an SoC whose
+memory set has the kit's two-port register file at 128x64 in place of the
+single-port SRAM. It takes the base's slot in the chip floorplan, so the die
+(208.494 x 106.380 um), the pins, the clocks, the port budgets, the targets,
+the function and the testbench are the base's. The eight table macros are
+``fakeregfile_128x64`` in place of ``fakeram7_128x64``, and the buffer macro
+stays ``fakeram_256x64``. The derivative's file list takes the table wrapper
+and the shaper from ``rtl/regfile/`` and every other file from the frozen RTL
+(commit 7b45ba0). ``flow/regfile.tcl`` holds the layout settings that differ.
+The sign-off configuration is ``signoff/anatase_mod_regfile.toml`` with the
+locked ``signoff/anatase_mod_regfile.limits.toml``, which holds the base's
+limits with the specification's 1.2 mW on each register file and goals on the
+die's width and height. This section was written before the first layout, and
+its floorplan figures come from run g001, the derivative's first floorplan.
+
+The macro
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``fakeram7_128x64`` (base)
+     - ``fakeregfile_128x64``
+   * - Ports
+     - one (``addr_in``, ``ce_in``, ``we_in``, ``wd_in``, ``rd_out``, ``clk``)
+     - read (``raddr_in``, ``ren_in``, ``rdata_out``, ``rclk``) and write
+       (``waddr_in``, ``wen_in``, ``wdata_in``, ``wmask_in``, ``wclk``)
+   * - Size
+     - 16.72 x 21.6 um, 361.2 um2
+     - 8.36 x 33.6 um, 280.9 um2
+   * - Signal pins on the west edge at R0 (M4), from the south end
+     - read data 0.05 to 9.14 um, write data 9.79 to 18.89 um, address and
+       controls 19.54 to 21.38 um
+     - read data 0.05 to 9.14 um, write data 9.60 to 18.70 um, read and
+       write address 19.15 to 21.38 um, write mask 21.84 to 30.94 um,
+       enables and clocks 31.39 to 31.85 um
+   * - Clock pins
+     - ``clk``, 25 fF, 1.345 pJ on each edge
+     - ``rclk`` and ``wclk``, each 25 fF and 1.345 pJ on each edge
+   * - Read delay (typical-only view)
+     - 218 ps
+     - 218 ps
+   * - Blocked layers
+     - M1 to M4, supply pins on M4 across the width
+     - the same
+
+The register file's delays take the SRAMs' 10% derate
+(``constraints/regfile.sdc``), and figures that rest on either view are
+estimates.
+
+The table wrapper (``rtl/regfile/mod_sram_128x64.sv``) maps the base's one port
+onto two. The read and write address both take the wrapper's address, and every
+write-mask bit is tied high. One address serves both ports because the base
+never reads and writes one table macro in the same cycle. The active bank is
+read and never written, since a write hit needs the bank to be inactive, and a
+write hits only the shadow bank, which is not read. The bank muxes take
+``mux_select``, which follows ``read_select`` one clock later, so a swap never
+muxes a macro that was not read.
+
+The kit's behavioural file of the register file has a single-port pin list that
+matches neither its LEF nor its Liberty. The simulations use our own
+plain-overwrite model, ``models/fakeregfile_128x64.sv``, which honours the
+write mask.
+
+Clock gates
+~~~~~~~~~~~
+
+Each macro has a read gate (``u_read_gate_wXbY``), enabled while its bank is
+active, and a write gate (``u_write_gate_wXbY``), enabled on a write hit, both
+with the test enable on ``scan_en``. The active macro's write clock and the
+shadow macro's read clock stand still, and the block has 36 clock gates against
+the base's 28. One gate on both pins fails twice (D1, D3):
+
+* It clocks both ports of every active macro each cycle. The view charges
+  1.345 pJ on each rising and each falling edge, 3.03 mW for a pin clocked
+  every cycle, so an active macro would draw about 7.4 mW instead of 4.4 mW
+  (with the stated 1.2 mW). The block would go from about 51 to about 63 mW,
+  and the base's drop of 1.84%, scaled with the power, to about 2.3%.
+* It would drive about 52 fF, two pins and their wire. The kit's ICGx5 then
+  gives about 128 ps at SS and 84 ps at TT, against the clock check's 77 and
+  60 ps.
+
+Each gate keeps the base's load of one 25 fF pin. The clock stage and the
+floorplan find the macro clock pins by name (``macro_clock_pins`` in
+``flow/config.tcl`` lists ``clk``, ``rclk`` and ``wclk``). Each gate is placed
+at its own clock pin (the two pins are 0.14 um apart) and hung on the register
+tree after the tree is built, as in the base.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage keeps the base's outline, pins, bus bands, buffer macro and
+bank-select fence. It sizes them from the base's table macro, the frame macro
+``fakeram7_128x64``, whose LEF it reads for the outline alone. The fence is
+frozen at the base's 9.504 x 9.720 um, because the derivative's bank cells come
+out 0.2 um2 smaller and would narrow it by one site.
+
+The register files spread over the frame's table span, 26.622 to 114.346 um in
+x. Each row holds two pairs, whose macros face each other across a channel, and
+both rows turn their read data towards the logic between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West macro
+     - East macro
+     - Read data
+   * - North (``u_shape_i``)
+     - MY
+     - R0
+     - south end, as in the base
+   * - South (``u_shape_q``)
+     - R180
+     - MX
+     - north end
+
+The north row keeps the base's orientations. Flipped as well, it would put its
+read data about 25 um from the middle, next to the north bus band (D4).
+
+In run g001 the channels are 24.678 um wide (9.342 um in the base), where the
+channel formula asks for 7.074 um. That is 2 x 80 untied inputs x 5 hold
+buffers x 0.0729 um2 + 64 read bits x 0.4957 um2 = 90.0 um2 at 55% over 33.6
+um, plus two 1.08 um halos. The 64 tied mask pins need no hold buffers. The
+rows stand at y 8.112 and 64.656 um against the bus bands' halos, which leaves
+64.656 - 8.112 - 33.6 - 2.16 = 20.78 um of logic between them (44.78 um in the
+base). Over the 87.72 um span that is 1,823 um2, or 1,731 um2 beside the bank
+fence (92.4 um2), against 3,836 um2 in the base.
+
+That region must hold the window sums, the carry and the integer delays. In the
+derivative's synthesized netlist we count each cell to the unit of the register
+that it feeds, which gives 658 adder cells (76.6 um2) and 136 registers (49.6
+um2 as scan flops) for the window sums of both rails and 2,112 cells (about 389
+um2) for ``u_align``. That is about 516 um2, 30% of the region, before
+placement spreads other logic into it. Its placed utilization goes into the run
+record. If it overflows at global route, we try a second designed layout once,
+with the window sums split between the channels, and record both runs.
+
+Run g001 counts 6,858.5 um2 of cells and 2,949.4 um2 of macros over the base's
+core of 204.174 x 102.060 um, 47.07%. The slot fixes the core and the register
+files are 642 um2 smaller than the SRAMs, so the floorplan stage's target is
+47% within 2 points, and no cell is added to raise it (D2).
+
+Synthesis ties all 512 mask pins to one TIEHI cell, whose net would run across
+both rows. The floorplan stage gives each table macro a TIEHI of its own for
+its 64 ``wmask_in`` pins and holds cell and net against repair, which would
+otherwise buffer a net of that size.
+
+The derivative keeps the base's spare masters and group aims. Each cone cell of
+the spare-master synthesis counts to the group whose aim lies nearest to its
+own on this layout, and each group holds twice its count per master. The base's
+shares came from run e001's whole-library synthesis and ran the ingest group
+out of NAND2, so cone cells near the ingest registers took spares up to 21.3 um
+from their aims. The grid of spare points is recounted on this floorplan. The
+shares go into the run record once measured.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+We start from the base's sign-off in run b004, 51.32 mW on the workload at SS
+and a static drop of 1.84% on VDD and 1.81% on VSS. The changes, estimated from
+the views before any layout:
+
+* The split gates give the macros the base's clock edges per cycle, one read
+  clock on each active macro and a write clock only on a table write. The views
+  charge the same clock energy and the same 128.9 uW of leakage, so the macros'
+  clock and leakage power stay the base's.
+* The write address pins of the four active macros follow the window address.
+  At 0.013 pJ a transition and about half a transition per bit and cycle, their
+  28 pins add about 0.2 mW.
+* The eight new gates see the clock every cycle but switch their outputs only
+  on table writes, which adds under 0.05 mW by the kit's tables.
+* The smaller macros change no view. Their effect on the wires is not estimated
+  before placement.
+
+We therefore expect about 51.6 mW, and compare the derivative's sign-off power
+with the base's by class.
+
+The drop cannot be carried over. A register file's supply pins span 8.26 um, so
+three M5 straps of each net cross it at the 2.7 um pitch (four of VSS on the
+two ``u_w0b0`` macros in run g001), against six or seven over an SRAM, and each
+carries about twice the current. Over its 33.6 um height six or seven M6 straps
+of each net take the current on, against three or four. We expect a larger drop
+at the table macros, which we have not estimated, and size the straps over the
+table columns from an early IR run on the placed derivative.
+
+As built
+~~~~~~~~
+
+The first layout overflowed between the rows (run g003), so the second layout
+was taken: the window sums stand in the channels, two lanes in each, and the
+east units are held to their zone during global placement. The south row moves
+up 24 nm, since flipped it put its pins off the M4 tracks, and each pair moves
+until its pins lie between M5 tracks, clear of the memory bus, which narrows
+the channels to 24.462 um. The early drop was 1.49% on VDD and 1.39% on VSS,
+below the base's, so the base's straps stand. Sign-off read 51.05 mW, 0.6 mW
+below our estimate. Run g009 and the runs before it are recorded in the run
+notes (Register-file derivative).
 
 Compact derivative
 ------------------

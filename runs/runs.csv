@@ -61,3 +61,12 @@ m004,2b35fdb metal stage on the b003 database with a 200 ps hold margin in a scr
 e006,5fc21bc ECO stage on the b004 database,signoff,27.4,0,280.0,5.4,0,0,,50646,3.4,whole sign-off --record: SIGNOFF PASS; 68 added 14 removed 188 nets rerouted; 51.352 mW; own checks passed
 m005,5fc21bc metal stage on the b004 database,signoff,31.5,0,280.0,5.4,0,0,7407.6,50592,3.4,whole sign-off --record: SIGNOFF PASS; 0 cells added removed resized moved; 167 nets rerouted (165 released and 2 neighbours); 90 spares used; 51.337 mW; own checks passed
 s011,ef0363b make signoff --release from a clean clone beside the lock with an empty HOME (five layouts),signoff,21.3,0,274.3,5.4,0,0,7407.6,50592,3.4,release 1.4: SIGNOFF PASS base ECO metal compact and speed grade with release bars; record 19/19 20/20 19/19 19/19 19/19; lock passed; 34 steps passed; 165 min 40 s; timing columns the worst of the five and size columns the base; DEFs byte-identical to b004 e006 m005 and s010
+g001,7206fb3 before its fixes (register-file derivative; base spare groups),place,104.2,0,,,0,,,,,"floorplan 47.07%, channels 24.678 um, 20.78 um between the rows; spare grid 9 of 12 points; tie cells named like their nets, which sign-off's netlist reader rejected"
+g002,7206fb3 before its fixes,place,,,,,,,,,,"base spare groups, for the spare shares (87 cone cells)"
+g003,7206fb3 before its fixes,global-route,20.4,0,184.4,7.0,1,,,,,"own spare groups; overflow at the east mouth of the space between the rows (M4 at 110.0 46.2 um)"
+g004,7206fb3 before its fixes,detail-route,13.2,0,,7.1,0,,,,,"window sums in the channels; no access point for 630 pins of the flipped south row"
+g005,7206fb3 before its fixes,global-route,,,,,1,,,,,"south row on the M4 tracks; overflow 1 (M2 at 99.2 49.0 um); density 0.55 gave 2 and routability-driven placement 3"
+g006,7206fb3 before its fixes,detail-route,10.6,0,,7.2,0,111,,,,"east units held to their zone; violations at two pin edges with the bus on M5"
+g007,7206fb3 before its fixes,detail-route,,,,,0,608,,,,"pin edges 50 nm clear of the bus; violations at u_w1b1 whose pins lie across an M5 track"
+g008,7206fb3 before its fixes,final,,,,,0,0,,,,"pins between M5 tracks; clock slew 88.3 ps at SS on a leaf that the east fence pushed 85 um from its registers"
+g009,7206fb3,signoff,26.6,0,278.5,7.1,0,0,7398.3,50611,4.4,"SIGNOFF PASS with --record; 51.05 mW; IR 1.49% VDD 1.39% VSS; flow +19.1 ps setup +7.2 ps hold"
