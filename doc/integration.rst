@@ -676,7 +676,9 @@ Handed-over views
 
 ``make handoff`` writes the views of each layout from its routed database
 into a folder of its own, ``build/handoff/base``, ``build/handoff/eco``, ``build/handoff/metal``,
-``build/handoff/compact``, ``build/handoff/fast`` and ``build/handoff/regfile``. The speed grade's
+``build/handoff/compact``, ``build/handoff/fast`` and ``build/handoff/regfile``.
+The register-file derivative's folder also holds ``regfile.sdc``, which
+follows each mode's source SDC, and its stand-alone SDCs include it. The speed grade's
 manifest also states its ``mod_clk`` period, which its stand-alone SDCs
 are checked to hold.
 

@@ -1,8 +1,6 @@
 # COMPACT DERIVATIVE
-# The base netlist and constraints laid out again in a smaller outline. The
-# settings that differ are in flow/compact.tcl, and a sub-make runs the same
-# stages and checks in the derivative's own folders. The sub-make takes the
-# synthesized netlist as given, so that two makes never synthesize at once.
+# The sub-make takes the synthesized netlist as given, so that two makes
+# never synthesize at once.
 COMPACT_CONFIG := signoff/anatase_mod_compact.toml
 COMPACT_SETTINGS := flow/compact.tcl
 COMPACT_DIR := $(BUILD)/compact

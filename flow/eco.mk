@@ -1,8 +1,7 @@
 # ECO
-# The patch comes from the synthesis of the patched RTL and the routed base
-# netlist. The ECO stage applies it to the routed base database and writes a
-# routed database under the routing stage's name, so that the final stage,
-# the GDS and the checks serve the ECO folder as they serve the base.
+# The ECO stage writes its routed database under the routing stage's name, so
+# that the final stage, the GDS and the checks serve the ECO folder as they
+# serve the base.
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)

@@ -1,10 +1,6 @@
 # SPEED GRADE
-# The base's frozen RTL synthesized and laid out again for mod_clk at 800 ps.
 # The period reaches synthesis, every layout stage and the clock check as
-# MOD_PERIOD, which the function-mode SDC reads, and the settings that differ
-# are in flow/fast.tcl. A sub-make runs the same stages and checks in the
-# grade's own folders, synthesis included. The grade keeps the base's die,
-# pins and macros, which its floorplan check compares with the base's.
+# MOD_PERIOD, which the function-mode SDC reads.
 FAST_PERIOD_PS := 800
 FAST_CONFIG := signoff/anatase_mod_fast.toml
 FAST_SETTINGS := flow/fast.tcl

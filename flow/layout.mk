@@ -278,11 +278,12 @@ revision-handoff: views $(LAYOUT_DIR)/6_final.gds
 	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod_slow.spef
 	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/anatase_mod_fast.spef
 	cp $(VIEWS_DIR)/anatase_mod.lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/
-	cp $(foreach mode,$(SDC_MODES),constraints/$(mode).sdc) $(STANDALONE_SDCS) $(HANDOFF_DIR)/
+	cp $(foreach mode,$(SDC_MODES),constraints/$(mode).sdc) $(LAYOUT_SDC_EXTRA) $(STANDALONE_SDCS) $(HANDOFF_DIR)/
 	scripts/handoff_manifest --revision $(HANDOFF_REVISION) --run "$(HANDOFF_RUN)" --layout $(LAYOUT_DIR) \
 		--one-extraction anatase_mod_slow.spef anatase_mod_fast.spef \
 		$(foreach view,$(SDC_VIEWS),--sdc $(view) $(call sdc_mode,$(view)).sdc anatase_mod_$(view).sdc) \
-		$(if $(MOD_PERIOD),--period func mod_clk $(MOD_PERIOD)) $(HANDOFF_DIR)
+		$(if $(MOD_PERIOD),--period func mod_clk $(MOD_PERIOD)) $(addprefix --sdc-after ,$(notdir $(LAYOUT_SDC_EXTRA))) \
+		$(HANDOFF_DIR)
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
 handoff: revision-handoff

@@ -1,10 +1,4 @@
 # REGISTER-FILE DERIVATIVE
-# The base's function on two-port register files in place of the table SRAMs,
-# in the base's die and pins. Its own file list (DESIGN) swaps the table
-# wrapper and the shaper, and a sub-make runs synthesis, the layout stages and
-# the checks in the derivative's own folders, with its settings in
-# flow/regfile.tcl, its spare groups in flow/regfile_spares.tcl and the
-# register files' derate in constraints/regfile.sdc.
 REGFILE_DESIGN := design_regfile.json
 REGFILE_CONFIG := signoff/anatase_mod_regfile.toml
 REGFILE_SETTINGS := flow/spares.tcl flow/regfile_spares.tcl flow/regfile.tcl

@@ -1,6 +1,4 @@
 # REGISTER-FILE PORT TEST
-# regfile-ports-one-gate runs the check on a shaper with one gate on both
-# clock pins, and passes only when the check fails there in every run.
 REGFILE_PORTS_DIR := $(BUILD)/regfile/ports
 REGFILE_PORTS_TESTS := workload swap config
 REGFILE_PORTS_CHECK := tests/cases/regfile_ports.sv
@@ -51,7 +49,8 @@ regfile-ports: $(REGFILE_RTL_BINARY)
 	if [ $$failed -ne 0 ]; then echo "regfile-ports: FAIL"; exit 1; fi; \
 	echo "regfile-ports: PASS in $(REGFILE_PORTS_TESTS)"
 
-# A run that crashes or stops early counts as a miss, not as a catch.
+# The one-gate shaper passes only when the check fails it in every run. A run
+# that crashes or stops early counts as a miss, not as a catch.
 regfile-ports-one-gate: $(REGFILE_ONE_GATE_BINARY)
 	@missed=0; \
 	for test in $(REGFILE_PORTS_TESTS); do \
