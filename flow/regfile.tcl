@@ -30,5 +30,11 @@ set east_units_fenced 1
 # FLOORPLAN CHECK
 set outline_reference_keys {units die {pin *} {macro u_ebuf*} {region bus_stage*} {region bank_select}}
 
+# CLOCK TREE
+# With sixteen table gates and the buffer's clock buffer hooked up the tree,
+# the trunks that take them read up to 86.6 ps at SS once routed where the
+# placement estimate had allowed 80 ps (run g010). A hook stops below 65 ps.
+set macro_hook_slew 65
+
 # ROUTING
 set port_budgets_on_routes 1
