@@ -89,16 +89,16 @@ anatase_mod_regfile,bench_latency_cycles,12
 anatase_mod_regfile,bench_steady_end_ns,23145.7
 anatase_mod_regfile,bench_steady_start_ns,1302.5
 anatase_mod_regfile,bench_throughput_mbps,2250.2
-anatase_mod_regfile,cell_area_um2,7398.26
+anatase_mod_regfile,cell_area_um2,7450.93
 anatase_mod_regfile,core_area_um2,20838
 anatase_mod_regfile,die_area_um2,22179.6
 anatase_mod_regfile,excepted_endpoints,4
 anatase_mod_regfile,exceptions,6
-anatase_mod_regfile,hold_slack_ns,0.007122
+anatase_mod_regfile,hold_slack_ns,0.005945
 anatase_mod_regfile,max_delays_ns,10.8888
 anatase_mod_regfile,period_ns,0.8888
-anatase_mod_regfile,power_mw,51.0455
-anatase_mod_regfile,setup_slack_ns,0.026623
+anatase_mod_regfile,power_mw,50.992
+anatase_mod_regfile,setup_slack_ns,0.037469
 anatase_mod_regfile,synth_cells,44478
 anatase_mod_regfile,timed_endpoints,25328
-anatase_mod_regfile,wire_length_um,343718
+anatase_mod_regfile,wire_length_um,348468
