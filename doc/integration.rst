@@ -420,7 +420,7 @@ testbench on eight register files, and it takes the base's place on the
 chip: the die, every pin with its order, layer and coordinates, the supply
 pins on M8 and M9 and the buffer macro are the base's, and its abstract LEF
 has the base's outline and pins. Only the table rows inside change (run
-g009, ``runs/020_register_file.rst``).
+g011, ``runs/020_register_file.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -442,13 +442,13 @@ g009, ``runs/020_register_file.rst``).
      - the same, added to the register files' own Liberty power
    * - Power at SS on the workload (sign-off)
      - 51.32 mW (b004)
-     - 51.05 mW (g009)
+     - 50.99 mW (g011)
    * - Static IR drop at SS, worst point (estimate)
      - 1.84% VDD, 1.81% VSS, at ``u_shape_i.u_w0b1``
      - 1.49% VDD, 1.39% VSS, at ``u_shape_i.u_w0b1``
    * - Setup at SS, hold at FF (sign-off)
      - +33.6 ps, +5.4 ps
-     - +26.6 ps, +7.1 ps
+     - +37.5 ps, +5.9 ps
    * - Spare cells
      - 285 spares, 32 ties
      - 248 spares, 28 ties, the groups sized on the derivative's own layout

@@ -804,10 +804,11 @@ was taken: the window sums stand in the channels, two lanes in each, and the
 east units are held to their zone during global placement. The south row moves
 up 24 nm, since flipped it put its pins off the M4 tracks, and each pair moves
 until its pins lie between M5 tracks, clear of the memory bus, which narrows
-the channels to 24.462 um. The early drop was 1.49% on VDD and 1.39% on VSS,
-below the base's, so the base's straps stand. Sign-off read 51.05 mW, 0.6 mW
-below our estimate. Run g009 and the runs before it are recorded in the run
-notes (Register-file derivative).
+the channels to 24.462 um. The spare groups are sized on the derivative's own
+placement, and the table gates' hooks stop at a lower estimated slew. The
+early drop was 1.49% on VDD and 1.39% on VSS, below the base's, so the base's
+straps stand. Sign-off read 50.99 mW, 0.6 mW below our estimate (run g011).
+The runs are recorded in the run notes (Register-file derivative).
 
 Compact derivative
 ------------------

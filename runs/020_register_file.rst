@@ -6,8 +6,9 @@ two-port register files (``fakeregfile_128x64``) in place of the table SRAMs,
 in the base's die and pins. Its RTL differs from the base's in the table
 wrapper and the shaper (``rtl/regfile``), and its layout in the table rows,
 which the floorplan stage lays over the base's table span (the plan's section
-Register-file derivative). Runs g001 to g009 were made in one session, each
-from ``make regfile-layout`` or a stage of it, on 4 threads.
+Register-file derivative). Runs g001 to g011 were made in one session, each
+from ``make regfile-layout`` or a stage of it, on 4 threads, and run g011
+is the derivative that was signed off and released.
 
 First floorplan and placement (g001 to g003)
 --------------------------------------------
@@ -35,7 +36,8 @@ Spare shares
 spare masters (87 cone cells, 14 of them registers), takes the metal stage's
 own aims of those cells on the placed layout (``patch_aims`` in
 ``flow/route_common.tcl``, which the metal stage now calls too), and counts
-each cell for the group whose aim is nearest. On g002:
+each cell for the group whose aim is nearest. The first count, on g002, gave
+the groups of g003 to g009:
 
 .. csv-table::
    :header-rows: 1
@@ -47,9 +49,26 @@ each cell for the group whose aim is nearest. On g002:
    "bank", "66.42, 57.38", "0", "1", "2", "0", "0", "0", "1"
 
 The ingest group's 17 NAND2 cells against the base's 12 spares explain the
-base's shortage in run m005. Each group of ``flow/regfile_spares.tcl`` holds
-twice these counts, plus the base's 2 BUFx2 and 4 HB1xp67 for the metal
-stage's hold repair: 198 group spares and 50 grid spares (10 points).
+base's shortage in run m005. The floorplan changes that followed (window sums
+in the channels, the east units held to their zone) moved the buffer group's
+aim by 37 um, and a count on g009's own placement shared the cone out
+differently:
+
+.. csv-table::
+   :header-rows: 1
+
+   "Group", "Aim (um)", "SDFHx1", "INVx1", "NAND2x1", "NOR2x1", "AOI22x1", "OAI22x1", "XNOR2x1"
+   "ingest", "6.70, 76.81", "6", "1", "11", "4", "0", "7", "5"
+   "buffer", "27.24, 54.13", "2", "2", "7", "8", "0", "1", "3"
+   "config", "53.70, 63.85", "1", "1", "2", "6", "1", "1", "0"
+   "bank", "66.61, 57.10", "5", "4", "4", "4", "0", "0", "1"
+
+g009's buffer and bank groups held fewer spares than this count, so g009 was
+not kept. Each group of ``flow/regfile_spares.tcl`` holds twice the g009
+counts, plus the base's 2 BUFx2 and 4 HB1xp67 for the metal stage's hold
+repair: 198 group spares and 50 grid spares (10 points), laid out in run g010.
+A count on g011's placement gives the g009 counts again, so each group holds
+exactly twice its share.
 
 Overflow between the rows (g003 to g005)
 ----------------------------------------
@@ -96,8 +115,8 @@ x = 115.1 um and its 19 registers at x = 197 to 200 um, because legalization
 keeps every cell outside a group out of a region, and the tree's buffers
 join no group. The east zone's fence is now removed after global placement.
 
-Run g009
---------
+First sign-off (g009)
+---------------------
 
 Run g009 is the derivative of commit 7206fb3. The flow read +19.1 ps setup at
 SS and +7.2 ps hold at FF, with no overflow at either global route and no
@@ -111,6 +130,22 @@ The whole sign-off run with ``--record`` gave ``SIGNOFF PASS`` with 28 checks
 passed, among them goals 8 of 8 (throughput 2,250.2 Mbit/s, latency 12
 clocks, die area, width and height), equivalence, LVS and DRC; record was not
 applicable, as it wrote the derivative's first rows to ``runs/signoff.csv``.
+Its spare groups were then found short (above), so it was not kept.
+
+Clock hooks and the final layout (g010, g011)
+---------------------------------------------
+
+With the new spare groups, run g010 failed our clock check at SS and FF in
+both modes: 86.6 ps at SS at ``macro_clock_buffer_1/A`` and 85.5 ps at
+``clkbuf_4_0_0_mod_clk/A``. The clock stage moves each of the sixteen table
+gates and the buffer's clock buffer up the tree until its macro leads the
+flops' mean, and stops before a net whose slew, estimated on the placement,
+passes the setting. At the base's 80 ps the routed slew reached 86.6 ps, so
+the derivative stops at 65 ps. Run g011 (commit 9a4666d) then read 75.9,
+50.8 and 43.6 ps at SS, TT and FF, and +30.3 ps setup and +6.1 ps hold in the
+flow. Its whole sign-off run, with ``--record`` and ``-j 12``, gave
+``SIGNOFF PASS`` with 28 checks passed (``020_signoff.txt``), and our own
+checks passed on it as on g009.
 
 Early static IR drop
 ~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +153,8 @@ Early static IR drop
 Sign-off's drop needs routed nets, so the early run is ``--only power,ir`` on
 g009's DEF before the whole run. Every register file's supply pins span
 8.26 um, and three M5 straps of each net cross them. The drop stayed below the
-base's, so the base's straps stand and no strap was added over the tables::
+base's, so the base's straps stand and no strap was added over the tables.
+The whole run on g011 read 1.4854% and 1.3867% at the same macro::
 
     PASS  ir   drop/VDD: 1.4894 % (at most 2), 9.38 mV at u_shape_i.u_w0b1.u_macro (64.164, 81.6)
                drop/VSS: 1.3906 % (at most 2), 8.76 mV at u_shape_i.u_w0b1.u_macro (64.164, 81.216)
@@ -126,7 +162,7 @@ base's, so the base's straps stand and no strap was added over the tables::
 Against the base
 ~~~~~~~~~~~~~~~~
 
-Figures from the whole sign-off run of g009 (``020_signoff.txt``, with
+Figures from the whole sign-off run of g011 (``020_signoff.txt``, with
 ``--record``) and from an ``--only power,ir`` run on the base's layout of
 the same commit, whose DEF is b004's. The stated macro power is 1.2 mW a table
 and 0.6 mW for the buffer.
@@ -134,24 +170,27 @@ and 0.6 mW for the buffer.
 .. csv-table::
    :header-rows: 1
 
-   "Figure", "Base (b004 layout)", "Derivative (g009)"
-   "Cells synthesized, placed", "44,218, 50,592", "44,478, 50,611"
-   "Cell area, macro area (um2)", "7,407.6, 3,591.5", "7,398.3, 2,949.4"
-   "Utilization at the floorplan, routed", "50.00%, 53.3%", "47.07%, 50.2%"
-   "Power at SS on the workload", "51.32 mW", "51.05 mW"
-   "Clock tree, registers, logic", "3.11, 9.58, 12.08 mW", "3.00, 9.56, 11.90 mW"
+   "Figure", "Base (b004 layout)", "Derivative (g011)"
+   "Cells synthesized, placed", "44,218, 50,592", "44,478, 50,982"
+   "Cell area, macro area (um2)", "7,407.6, 3,591.5", "7,450.9, 2,949.4"
+   "Utilization at the floorplan, routed", "50.00%, 53.3%", "47.07%, 50.5%"
+   "Power at SS on the workload", "51.32 mW", "50.99 mW"
+   "Clock tree, registers, logic", "3.11, 9.58, 12.08 mW", "2.97, 9.61, 11.83 mW"
    "Macros: Liberty, stated", "16.34 mW (tables 13.18), 10.2 mW", "16.38 mW (tables 13.22), 10.2 mW"
-   "Setup at SS, hold at FF (sign-off)", "+33.6 ps, +5.4 ps", "+26.6 ps, +7.1 ps"
+   "Setup at SS, hold at FF (sign-off)", "+33.6 ps, +5.4 ps", "+37.5 ps, +5.9 ps"
    "Static drop at the worst table macro, VDD / VSS", "1.84% / 1.81% (u_shape_i.u_w0b1)", "1.49% / 1.39% (u_shape_i.u_w0b1)"
-   "Clock slew at SS / TT / FF (own check)", "72.9 / 58.0 / 51.9 ps", "73.8 / 55.5 / 52.3 ps"
+   "Clock slew at SS / TT / FF (own check)", "72.9 / 58.0 / 51.9 ps", "75.9 / 50.8 / 43.6 ps"
    "Global route overflow, router violations", "0, 0", "0, 0"
-   "Wire length", "328,316 um", "343,718 um"
+   "Wire length", "328,316 um", "348,468 um"
 
-The table read paths are timed by ``scripts/path_classes.tcl`` on g009 with
-sign-off's SS extraction: out of the table macros +552.0 ps (``u_shape_q.u_w1b0``
-to ``u_shape_q.partial[1][39]``) and into them +208.1 ps. The worst path stays
-inside the skew FIR at +26.6 ps, sign-off's figure. The port slacks in the
-README come from the same script and timer, per interface.
+The table read paths are timed by ``scripts/path_classes.tcl`` on g011 with
+sign-off's SS extraction: out of the table macros +531.1 ps (``u_shape_q.u_w1b0``
+to ``u_shape_q.partial[1][45]``) and into them +241.5 ps. The worst path is
+now the window sum across the channels, +37.2 ps from
+``u_shape_q.partial[0][0]`` to ``u_shape_q.total[15]``, against sign-off's
++37.5 ps. The port slacks by interface in the README come from the same
+script, setup at SS and, with ``PATHS_CHECK=hold``, hold at FF on sign-off's
+FF extraction.
 
 Each active register file draws 3.17 mW in its view (its read clock at
 2 x 1.345 pJ a clock and 0.13 mW of leakage), and each shadow 0.13 mW. Its

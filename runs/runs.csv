@@ -69,4 +69,6 @@ g005,7206fb3 before its fixes,global-route,,,,,1,,,,,"south row on the M4 tracks
 g006,7206fb3 before its fixes,detail-route,10.6,0,,7.2,0,111,,,,"east units held to their zone; violations at two pin edges with the bus on M5"
 g007,7206fb3 before its fixes,detail-route,,,,,0,608,,,,"pin edges 50 nm clear of the bus; violations at u_w1b1 whose pins lie across an M5 track"
 g008,7206fb3 before its fixes,final,,,,,0,0,,,,"pins between M5 tracks; clock slew 88.3 ps at SS on a leaf that the east fence pushed 85 um from its registers"
-g009,7206fb3,signoff,26.6,0,278.5,7.1,0,0,7398.3,50611,4.4,"SIGNOFF PASS with --record; 51.05 mW; IR 1.49% VDD 1.39% VSS; flow +19.1 ps setup +7.2 ps hold"
+g009,7206fb3,signoff,26.6,0,278.5,7.1,0,0,7398.3,50611,4.4,"SIGNOFF PASS with --record; 51.05 mW; IR 1.49% VDD 1.39% VSS; not kept: spare groups short of the shares on its own placement"
+g010,9a4666d before its hook setting,final,,,,,0,0,,,,"spare groups from g009's shares; clock slew 86.6 ps at SS at macro_clock_buffer_1/A with hooks stopped at 80 ps estimated"
+g011,9a4666d,signoff,37.5,0,270.0,5.9,0,0,7450.9,50982,4.2,"SIGNOFF PASS with --record (-j 12); 50.99 mW; IR 1.49% VDD 1.39% VSS; clock slew 75.9/50.8/43.6 ps; flow +30.3 ps setup +6.1 ps hold"

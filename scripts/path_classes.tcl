@@ -40,10 +40,15 @@ set classes [list \
     "memory bus out"           [list -to [get_ports mbus_out*]] \
 ]
 
-puts [format "%-24s %10s %10s  %s" class "setup ps" "failing" "worst path"]
+# Setup by default, hold with PATHS_CHECK=hold
+set check setup
+if {[info exists ::env(PATHS_CHECK)]} { set check $::env(PATHS_CHECK) }
+if {$check ni {setup hold}} { fail "PATHS_CHECK is setup or hold, not '$check'" }
+set delay [dict get {setup max hold min} $check]
+puts [format "%-24s %10s %10s  %s" class "$check ps" "failing" "worst path"]
 foreach {class arguments} $classes {
-    set ends [find_timing_paths {*}$arguments -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    set worst [find_timing_paths {*}$arguments -path_delay max]
+    set ends [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set worst [find_timing_paths {*}$arguments -path_delay $delay]
     if {![llength $worst]} {
         puts [format "%-24s %10s" $class "no path"]
         continue
