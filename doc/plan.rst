@@ -621,8 +621,9 @@ and the shaper from ``rtl/regfile/`` and every other file from the frozen RTL
 The sign-off configuration is ``signoff/anatase_mod_regfile.toml`` with the
 locked ``signoff/anatase_mod_regfile.limits.toml``, which holds the base's
 limits with the specification's 1.2 mW on each register file and goals on the
-die's width and height. This section was written before the first layout, and
-its floorplan figures come from run g001, the derivative's first floorplan.
+die's width and height. This section was written while the derivative's
+first floorplan and placement ran (run g001), and its floorplan figures come
+from that run's report.
 
 The macro
 ~~~~~~~~~
