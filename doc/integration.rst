@@ -565,7 +565,9 @@ rails, M5 and M6 straps, and M7 straps that join M6 to M8.
      - 1.31% and 1.40% (estimate)
 
 Release run s011 rebuilt all five layouts byte-identical to these runs and
-gave the same figures. Release 1.3's base without spares drew 51.18 mW
+gave the same figures, and release run s012 rebuilt them again with the
+register-file derivative (g011: 50.99 mW, 22.66 pJ per bit, static drop 1.49%
+and 1.39%). Release 1.3's base without spares drew 51.18 mW
 (22.74 pJ per bit, run s010); the spare cells add 0.14 mW.
 
 By class, from our own estimate on the same layouts (the plan's section

@@ -72,3 +72,4 @@ g008,7206fb3 before its fixes,final,,,,,0,0,,,,"pins between M5 tracks; clock sl
 g009,7206fb3,signoff,26.6,0,278.5,7.1,0,0,7398.3,50611,4.4,"SIGNOFF PASS with --record; 51.05 mW; IR 1.49% VDD 1.39% VSS; not kept: spare groups short of the shares on its own placement"
 g010,9a4666d before its hook setting,final,,,,,0,0,,,,"spare groups from g009's shares; clock slew 86.6 ps at SS at macro_clock_buffer_1/A with hooks stopped at 80 ps estimated"
 g011,9a4666d,signoff,37.5,0,270.0,5.9,0,0,7450.9,50982,4.2,"SIGNOFF PASS with --record (-j 12); 50.99 mW; IR 1.49% VDD 1.39% VSS; clock slew 75.9/50.8/43.6 ps; flow +30.3 ps setup +6.1 ps hold"
+s012,39e65dd (release 1.5),signoff,,,,,0,0,,,,"make signoff --release -j 12 from a clean clone beside the lock with an empty HOME: SIGNOFF PASS on all six layouts with release true, record passed on all six, 41 steps, 126 min 51 s; DEFs 9aa72156 e549b8d5 6423d341 1b73473f de985daa 113685f5"
