@@ -224,8 +224,11 @@ Not done
 
 * The regions between the rows were judged by the region report and the
   gcell map at global route. Wire length and overflow come from the router.
-* The spare shares were counted on g002's placement with the base's groups,
-  and the groups were not recounted after resizing.
+* The spare shares give each group twice its count on g011, but no metal
+  revision of the derivative is built, so the spares' use by the metal stage
+  was not tried.
+* The early drop ran on g009, the first routed derivative, not on a placed
+  database, since sign-off's drop needs routed nets.
 * The clock check lists each macro's first clock pin in its arrival table;
   every ``wclk`` is among the tree pins whose slew it checks.
 * The port test's scan-enable part was never exercised: the testbench holds
