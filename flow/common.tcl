@@ -214,6 +214,11 @@ proc unit_cells {units names} {
     return $found
 }
 
+# A spare group's tie net
+proc spare_tie_net {net} {
+    expr {$net ne "NULL" && [regexp {^spare_\w+_(lo|hi)$} [$net getName]]}
+}
+
 # Clock pins of a macro, found by the names in macro_clock_pins
 proc macro_clock_iterms {inst} {
     set pins {}

@@ -105,7 +105,6 @@ set m8_m9_cut_pitch 0.114
 
 # PLACEMENT
 set place_density 0.62
-set place_routability_driven 0
 set place_setup_margin 80            ;# ps kept for the clock tree and the routes
 set port_buffer_master BUFx3_ASAP7_75t_R
 

@@ -68,14 +68,27 @@ proc macro_pin_counts {master {skip {}}} {
     list $inputs $outputs
 }
 
+# The tie cell that drives a macro input, or nothing
+proc tie_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} { return "" }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { return "" }
+    $driver getInst
+}
+
+proc signal_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { return $iterm }
+    }
+    fail "[$inst getName] has no signal pin"
+}
+
 # Pins of a macro on a tie cell's net need no hold buffers.
 proc tied_pins {inst} {
     set names {}
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-        set driver [driver_of $net]
-        if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} { lappend names [[$iterm getMTerm] getName] }
+        if {[tie_driver $iterm] ne ""} { lappend names [[$iterm getMTerm] getName] }
     }
     return $names
 }
@@ -151,6 +164,7 @@ puts [format "bus bands: %d bits, %.1f um2 at %.0f%% over %.2f um: %.2f um high"
 # MACROS
 # Offsets are snapped so that the macro pins fall on M4 tracks (48 nm).
 set track_step 0.048
+set track_offset 0.012               ;# of the M4 and M5 tracks
 proc place_fixed {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
@@ -184,9 +198,10 @@ proc strap_clear {x spans} {
 
 # The bus pins' x on M5 tracks clear of the straps, spread evenly from x1 to x2
 proc bus_slots {x1 x2 slots} {
-    global track_step
+    global track_step track_offset
     set free_tracks {}
-    for {set x [expr {0.012 + $track_step * ceil(($x1 - 0.012) / $track_step)}]} {$x <= $x2} {set x [expr {$x + $track_step}]} {
+    for {set x [expr {$track_offset + $track_step * ceil(($x1 - $track_offset) / $track_step)}]} {$x <= $x2} \
+        {set x [expr {$x + $track_step}]} {
         if {[under_strap $x 0.036]} continue
         lappend free_tracks $x
     }
@@ -216,6 +231,10 @@ foreach pair $table_windows {
 set tables_x [expr {[lindex $pair_x 0] - $core_margin}]
 set tables_end [expr {[lindex $pair_x end] + $pair_width - $core_margin}]
 
+# The memory bus pins over the span, bus_clk in the middle slot
+set bus_slot_count [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] mbus_in*]] + 1}]
+set bus_x [bus_slots [expr {$core_margin + $tables_x}] [expr {$core_margin + $tables_end}] $bus_slot_count]
+
 # Table macros
 # Narrower table macros spread over the frame's span, and the channels between
 # facing macros take the width that they give back, less one M5 strap pitch
@@ -238,13 +257,11 @@ if {$table_master ne $frame_master} {
     # two tracks of them, the router left hundreds of violations at that pin
     # edge (runs g006 and g007). Each pair moves until its pins lie between M5
     # tracks and no bus wire is within one track of its pin edges.
-    set bus_x [bus_slots [expr {$core_margin + $tables_x}] [expr {$core_margin + $tables_end}] \
-        [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] mbus_in*]] + 1}]]
     set pin_depth [microns [[[lindex [$table_master getMTerms] 0] getBBox] dx]]
     proc edge_clear {west_edge east_edge} {
-        global bus_x pin_depth track_step bus_pin_edge_clearance
+        global bus_x pin_depth track_step track_offset bus_pin_edge_clearance
         foreach {low high} [list [expr {$west_edge - $pin_depth}] $west_edge $east_edge [expr {$east_edge + $pin_depth}]] {
-            set track [expr {0.012 + $track_step * ceil(($low - 0.012) / $track_step - 1e-6)}]
+            set track [expr {$track_offset + $track_step * ceil(($low - $track_offset) / $track_step - 1e-6)}]
             if {$track <= $high + 1e-6} { return 0 }
         }
         foreach edge [list $west_edge $east_edge] {
@@ -279,8 +296,6 @@ if {$table_master ne $frame_master} {
     }
     if {!$placed} { fail "no channel width keeps the table macros' pin edges clear of the bus and straps" }
     set macro_channel $channel_try
-    set macro_end [expr {[lindex $macro_x end] + 2 * $macro_width + $macro_channel}]
-    if {$macro_end > $core_margin + $tables_end + 1e-6} { fail [format "table macros end at %.3f um, past the span" $macro_end] }
     puts [format "table macros: %s at %.3f x %.3f um, pins %.3f um deep, channels %.3f um, pairs at %s um" $table_macro \
         $macro_width $macro_height $pin_depth $macro_channel [join [lmap x $macro_x { format %.3f $x }] " and "]]
 }
@@ -291,7 +306,6 @@ set north_row_y [snap_down [expr {$core_margin + $core_height - $band_height - $
 # A row turned north to south has its pins mirrored about the macro's middle,
 # off the M4 tracks that the pins of an upright row sit on, so it moves up by
 # the difference. The router found no access to any of them without it.
-set track_offset 0.012
 foreach row {north south} orients $table_orients {
     if {[lindex $orients 0] ni {R180 MX}} continue
     set shift [expr {fmod(2 * $track_offset - $macro_height + 1000 * $track_step, $track_step)}]
@@ -335,19 +349,17 @@ foreach inst $macros {
     if {[[$inst getMaster] getName] ne $table_macro} continue
     set tied {}
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-        set driver [driver_of $net]
-        if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
-        dict lappend tied [[[$driver getInst] getMaster] getName] $iterm
-        dict set old_ties [[$driver getInst] getName] [$driver getInst]
+        set tie [tie_driver $iterm]
+        if {$tie eq ""} continue
+        dict lappend tied [[$tie getMaster] getName] $iterm
+        dict set old_ties [$tie getName] $tie
     }
     dict for {master iterms} $tied {
         set kind [string tolower [string range $master 3 4]]
         set name [string map {/ _ . _} [plain_name [$inst getName]]]
         set tie [odb::dbInst_create $block [$db findMaster $master] ${name}_tie$kind]
         set net [odb::dbNet_create $block ${name}_$kind]
-        [lindex [$tie getITerms] [lsearch -exact [lmap term [$tie getITerms] { [$term getMTerm] getSigType }] SIGNAL]] connect $net
+        [signal_iterm $tie] connect $net
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $net
@@ -358,7 +370,7 @@ foreach inst $macros {
     }
 }
 foreach inst [dict values $old_ties] {
-    set net [[lindex [$inst getITerms] [lsearch -exact [lmap term [$inst getITerms] { [$term getMTerm] getSigType }] SIGNAL]] getNet]
+    set net [[signal_iterm $inst] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         puts "tie [$inst getName] left without loads, removed"
         odb::dbInst_destroy $inst
@@ -526,7 +538,7 @@ set north_names [bus_order [pin_names mbus_out*]]
 set middle_bit [expr {[llength $south_names] / 2}]
 set south_names [linsert $south_names $middle_bit bus_clk]
 set slots [llength $south_names]
-set bus_x [bus_slots $band_x1 $band_x2 $slots]
+if {$slots != [llength $bus_x]} { fail "$slots bus pins for [llength $bus_x] slots" }
 set pin_size [list 0.024 $pin_length]
 for {set i 0} {$i < $slots} {incr i} {
     set x [lindex $bus_x $i]

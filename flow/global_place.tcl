@@ -9,9 +9,7 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set placement_options {}
-if {$place_routability_driven} { lappend placement_options -routability_driven }
-global_placement -timing_driven {*}$placement_options -density $place_density
+global_placement -timing_driven -density $place_density
 
 # The east zone's fence guides global placement only. Legalization keeps
 # every cell outside a group out of a region, so left in place it pushed the

@@ -292,10 +292,6 @@ proc mean_span_middle {spans} {
 # joins, over the placed pins that stay and, in a few rounds, over the other
 # patch cells' aims. Pins of cells that leave and pins on spare tie nets do
 # not count.
-proc spare_tie_net {net} {
-    expr {$net ne "NULL" && [regexp {^spare_\w+_(lo|hi)$} [$net getName]]}
-}
-
 proc placed_span {net_name leaving} {
     set net [[ord::get_db_block] findNet $net_name]
     if {$net eq "NULL"} { return {} }

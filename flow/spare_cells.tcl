@@ -171,6 +171,6 @@ proc fix_spares {} {
         if {![is_flop $inst]} { $inst setDoNotTouch 1 }
     }
     foreach net [$block getNets] {
-        if {[regexp {^spare_\w+_(lo|hi)$} [$net getName]]} { $net setDoNotTouch 1 }
+        if {[spare_tie_net $net]} { $net setDoNotTouch 1 }
     }
 }

@@ -86,7 +86,7 @@ globally with no overflow, but the detailed router found no access point for
 24 nm off the M4 tracks, so that row moves up by 24 nm (8.136 um).
 
 Run g005, with that move, overflowed by one track again, on M2 at (99.2, 49.0)
-um. Two probes from the same tree, judged at global route, did not help: a
+um. Two probes in scratch folders, judged at global route, did not help: a
 placement density of 0.55 (overflow 2) and routability-driven placement
 (overflow 3). A count of the cells between the rows by unit put 812 of the
 1,049 um2 in the skew FIR, which had spread west out of the east zone. The
