@@ -58,4 +58,9 @@ register-file abstract LEFs are byte-identical to the base's.
 
 CI (``.ci/run``) passed from fresh clones with an empty HOME at e780e51
 (25 steps, 22 minutes 2 seconds) and at e5667a4 (25 steps, 25 minutes
-57 seconds), in both cases while other runs shared the machine.
+57 seconds), in both cases while other runs shared the machine, and at
+46c4713 (25 steps, 20 minutes 3 seconds), after two code commits that came
+from rereading the change (94542b1, a floorplan and spare-tie refactor, and
+46c4713, a hand-off manifest check). After 94542b1 all six layouts were rebuilt
+in the working checkout with byte-identical DEFs; no release run was made at
+that commit.
