@@ -114,7 +114,7 @@ a shaper with one gate on both clock pins, which
      - One holding register cannot carry a full-rate burst across a second
        read slot, where three words need two places.
      - moderate
-     - ``s_axis_tready`` drops for one clock at each read slot while the
+     - ``s_axis_tready`` is low in the clock before each buffer read while the
        holding register is full (31 words in 32 clocks), and the full
        threshold counts the words in flight.
      - +test=burst

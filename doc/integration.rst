@@ -56,8 +56,13 @@ shorter one may be missed. While the internal reset is asserted:
   active. A table entry half-way through loading is discarded.
 * The sample path is cleared, and ``dac_i``, ``dac_q`` and ``dac_frame`` are 0.
 
-Table contents survive a reset but are undefined after power-up. The tables
-must be loaded through the stream before the first data word.
+Table contents survive a reset but are undefined after power-up. ``dac_i`` and
+``dac_q`` are undefined until a loaded bank is active, so the RF chain should
+stay muted until then. In the base revision the host loads bank 1, swaps and
+loads bank 0 before the first data word. In the ECO revision bank 0 can't be
+written before a swap commits, so the host loads bank 1, requests a swap, sends
+a frame start as the first data word, and loads bank 0 once ``dac_frame`` has
+marked that frame.
 ``bus_clk`` has no reset. ``mbus_out`` keeps following ``mbus_in`` during a
 ``mod_clk`` reset.
 
@@ -156,8 +161,8 @@ revision.
      - Base
      - ECO
    * - Swap request (opcode ``0x04``)
-     - toggles the bank, table reads use the new bank 4 clocks after it is
-       accepted
+     - toggles the bank whether or not ``s_axis_tlast`` ends its packet, and
+       table reads use the new bank 4 clocks after it is accepted
      - arms a swap, which commits on the first symbol of the next data word
        with ``s_axis_tuser[1]`` high
    * - Bank at the pins

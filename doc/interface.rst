@@ -238,16 +238,17 @@ Tables
 There are eight table memories of 128 entries of 64 bits: rail (I, Q) by window
 (0, 1) by bank (0, 1). One bank is active and is read every clock. The other is
 the shadow bank, which takes table writes. After reset bank 0 is active. Table
-contents are not changed by reset and are undefined after power-up.
+contents are not changed by reset and are undefined after power-up. Until a
+loaded bank is active, ``dac_i`` and ``dac_q`` are undefined.
 
 An entry holds four 16-bit two's-complement partial sums, phase 0 in bits
 15:0 and phase 3 in bits 63:48.
 
 A swap request toggles the active bank of all eight tables together. A swap
-accepted at edge a takes effect for the table reads from edge a + 4 on. Every
-symbol whose windows are read at or after that edge uses the new bank on both
-rails, and every earlier symbol the old one. No sample mixes the banks. Two
-swaps toggle twice.
+accepted at edge a, whether or not ``s_axis_tlast`` ends its packet, takes
+effect for the table reads from edge a + 4 on. Every symbol whose windows are
+read at or after that edge uses the new bank on both rails, and every earlier
+symbol the old one. No sample mixes the banks. Two swaps toggle twice.
 
 Table writes and swaps pass through one ordered pipeline. The high half of an
 entry accepted at edge a is written at edge a + 3 into the bank that is the
@@ -327,8 +328,10 @@ On Q it leaves two samples later, with ``delay_q`` in place of ``delay_i``.
 
 ``dac_frame`` is high in the clock after the edge at which the I sample of phase
 0 of a transfer frame's first symbol enters the DAC port register. That sample
-sits in lane (r + ``delay_i``) mod 4. The flag travels with I through both of its
-delays.
+sits in lane (r + ``delay_i``) mod 4. The flag travels with I through both of
+its delays. A ``delay_i`` write skips or repeats I samples and the flag with
+them, so a frame start whose flag is in the delay when the write takes effect
+may be marked twice or not at all.
 
 On an idle modulator whose buffer is empty and whose read scheduler has
 stopped, a data word accepted at edge a is written into the buffer at edge a + 2
@@ -345,11 +348,14 @@ A read takes the port once every 32 clocks and has priority, and an accepted
 data word is written through a one-word holding register. Words leave in the
 order in which they were accepted.
 
-``s_axis_tready`` is high when a word can be accepted. It drops for one clock at
-a read slot while the holding register is full, so a burst at one word per
-clock is accepted at 31 words in 32 clocks. It drops when the buffer, counting
-the words in the port and holding registers, is full. Configuration words use
-the same handshake and are not held back otherwise. No accepted word is lost.
+``s_axis_tready`` is high when a word can be accepted. It is low in the clock
+before each edge at which the buffer memory samples a read address, restart
+reads included, if the holding register is full in that clock. A read slot that
+finds the buffer empty does not lower it. A burst at one word per clock is
+accepted at 31 words in 32 clocks. ``s_axis_tready`` is also low when the
+buffer, counting the words in the port and holding registers, is full.
+Configuration words use the same handshake and are not held back otherwise. No
+accepted word is lost.
 
 Reads follow a 32-clock cadence. At each read slot the buffer is read if it
 holds a word. If it is empty, the scheduler stops and the splitter sends idle
@@ -377,8 +383,8 @@ While the internal reset is asserted:
 * ``s_axis_tready`` is low, so no word is accepted.
 * The buffer is emptied, the scheduler stops and any pending table half is
   discarded. Words accepted before the reset that have not left are lost. A
-  table entry whose high half was accepted in the three clocks before the first
-  reset edge may or may not be written.
+  table entry whose high half was accepted at edge E - 2 or E - 1, E being the
+  first reset edge, may or may not be written. One accepted earlier is written.
 * The configuration registers take their reset values and bank 0 becomes
   active. Table contents are kept.
 * The windows and every register of the sample path are cleared, as if every
@@ -432,15 +438,15 @@ mode ``scan_en`` is 0.
 ECO revision
 ------------
 
-The ECO revision changes only when a bank swap commits. Two words take part.
-The swap request is the configuration word with opcode ``0x04``. The committing
+The ECO revision changes only when a bank swap commits. Two words take part. The
+swap request is the configuration word with opcode ``0x04``. The committing
 frame start is the first data word with ``s_axis_tuser[1]`` high that is
-accepted after the swap request. The swap request arms the swap, and the swap
-commits on the committing frame start's first symbol. In the ECO revision this
-section replaces the swap timing and the ordered pipeline of table writes and
-swaps given under Tables, and the rows for a swap with a table write and for
-two swaps under Where requests meet. Every other rule of this note holds in
-both revisions.
+accepted after the swap request. The swap request arms the swap whatever its
+``s_axis_tlast``, and the swap commits on the committing frame start's first
+symbol. In the ECO revision this section replaces the swap timing and the
+ordered pipeline of table writes and swaps given under Tables, and the rows for
+a swap with a table write and for two swaps under Where requests meet. Every
+other rule of this note holds in both revisions.
 
 Let a swap request be accepted at edge a while no swap is armed. The swap is
 armed from edge a + 1. Let f be the edge at which the buffer memory samples the
@@ -484,8 +490,9 @@ behind every word accepted before it, so the swap commits within 8,192 + 16
 clocks of the committing frame start's acceptance. The wait from the swap
 request is that plus the time the framer takes to send its next frame start.
 
-A reset disarms a swap. After it bank 0 is active, as in the base revision, and
-a swap request accepted in the first clock after the reset arms a swap. The
-buffer address recorded for the committing frame start is the one register
-that reset does not clear. It is read only while its written flag is set, and
-reset clears that flag.
+A reset disarms a swap. After it bank 0 is active, as in the base revision, so
+bank 0 can be written only once a swap has committed after the reset. A swap
+request accepted in the first clock after the reset arms a swap. The buffer
+address recorded for the committing frame start is the one register that reset
+does not clear. It is read only while its written flag is set, and reset clears
+that flag.
