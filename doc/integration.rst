@@ -63,6 +63,7 @@ loads bank 0 before the first data word. In the ECO revision bank 0 can't be
 written before a swap commits, so the host loads bank 1, requests a swap, sends
 a frame start as the first data word, and loads bank 0 once ``dac_frame`` has
 marked that frame.
+
 ``bus_clk`` has no reset. ``mbus_out`` keeps following ``mbus_in`` during a
 ``mod_clk`` reset.
 
