@@ -235,7 +235,7 @@ tools:
 # The steps run in order and the first failure stops the run.
 CI_STEPS := tools model-test bench place eq early check-floorplan spare-check-placed eco-bench eco-eq-synth \
 	metal-spare-count compact-place compact-eq compact-early compact-check-floorplan fast-place fast-eq fast-early fast-check-floorplan \
-	regfile-ports regfile-ports-one-gate regfile-place regfile-eq regfile-early regfile-check-floorplan
+	regfile-bench regfile-ports regfile-ports-one-gate regfile-place regfile-eq regfile-early regfile-check-floorplan
 
 ci:
 	@for step in $(CI_STEPS); do \

@@ -73,3 +73,5 @@ g009,7206fb3,signoff,26.6,0,278.5,7.1,0,0,7398.3,50611,4.4,"SIGNOFF PASS with --
 g010,9a4666d before its hook setting,final,,,,,0,0,,,,"spare groups from g009's shares; clock slew 86.6 ps at SS at macro_clock_buffer_1/A with hooks stopped at 80 ps estimated"
 g011,9a4666d,signoff,37.5,0,270.0,5.9,0,0,7450.9,50982,4.2,"SIGNOFF PASS with --record (-j 12); 50.99 mW; IR 1.49% VDD 1.39% VSS; clock slew 75.9/50.8/43.6 ps; flow +30.3 ps setup +6.1 ps hold"
 s012,39e65dd (release 1.5),signoff,,,,,0,0,,,,"make signoff --release -j 12 from a clean clone beside the lock with an empty HOME: SIGNOFF PASS on all six layouts with release true, record passed on all six, 41 steps, 126 min 51 s; DEFs 9aa72156 e549b8d5 6423d341 1b73473f de985daa 113685f5"
+g012,8da10e3 sign-off --only lock design bench coverage mutants on the derivative's RTL (the command of make regfile-bench) -j 8,rtl,,,,,,,,,,"partial; all five passed; 10 runs BENCH PASS; lines 393 of 393, branches 125 of 125; mutants 29 of 30 and 19 of 20, survivors 17 and 106; 103 s"
+g013,8da10e3 with a scratch copy of the derivative's shaper whose saturation test reads value[16] != value[16]; sign-off --only design bench -j 8,rtl,,,,,,,,,,"bad input, not kept: bench failed on test=extreme alone (dac_i lane 1 is 1596 where -2048 is expected, 600 errors), the other nine runs passed"

@@ -1,3 +1,11 @@
+# REGISTER-FILE TESTBENCH
+# The derivative's RTL through every run of the testbench, with coverage and
+# mutants, as bench does for the base. Its shaper, wrapper and window sum are
+# files of their own, so the base's runs do not reach them.
+.PHONY: regfile-bench
+regfile-bench: bench-taps
+	signoff run $(REGFILE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/regfile_bench -j $(THREADS)
+
 # REGISTER-FILE PORT TEST
 REGFILE_PORTS_DIR := $(BUILD)/regfile/ports
 REGFILE_PORTS_TESTS := workload swap config
