@@ -74,12 +74,12 @@ no conforming stimulus can show the difference.
 CI runs the testbench with coverage and mutants on the register-file
 derivative's RTL as well (``make regfile-bench``), since its shaper, with the
 window sum and its saturation, and its memory wrapper are files of their own
-that the base's runs do not reach. At commit 8da10e3 this run passed every
-test, covered 393 of 393 lines and 125 of 125 branches, and caught 29 of 30
-mutants over all modules and 19 of 20 in control logic, with the same two
-survivors. A copy of the derivative's shaper whose saturation test compares
-the sum's top bit with itself, so that the window sum wraps instead of
-clipping, passes every other run and fails ``extreme``.
+that the base's runs do not reach. In run g012, at commit 8da10e3, it passed
+every test, covered 393 of 393 lines and 125 of 125 branches, and caught 29 of
+30 mutants over all modules and 19 of 20 in control logic, with the same two
+survivors. In run g013, a copy of the derivative's shaper whose saturation
+test compares the sum's top bit with itself, so that the window sum wraps
+instead of clipping, passed every other run and failed ``extreme``.
 
 Reference model
 ---------------
