@@ -102,8 +102,13 @@ sim-%: $(SIM_BINARY) bench-taps FORCE
 sim: $(addprefix sim-,$(SIM_TESTS))
 	@echo "sim: $(words $(SIM_TESTS)) tests passed"
 
+# The testbench as sign-off runs it, with coverage and mutants, for one
+# configuration into one folder: $(call bench_run,CONFIG,OUT). The base, the
+# ECO copy and the register-file derivative run the same steps.
+bench_run = signoff run $(1) --only lock,design,bench,coverage,mutants --out $(2) -j $(THREADS)
+
 bench: bench-taps
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
+	$(call bench_run,$(CONFIG),$(BUILD)/signoff/bench)
 
 # ECO REVISION
 # The ECO's RTL and testbench changes are patches in eco/, applied to a copy
@@ -198,7 +203,7 @@ eco-check-floorplan eco-clock-report eco-scan-shift eco-xcheck eco-slvt-share: e
 	$(ECO_CHECKS) $(patsubst eco-%,%,$@)
 
 eco-bench: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench -j $(THREADS)
+	$(call bench_run,$(ECO_CONFIG),$(BUILD)/signoff/eco_bench)
 
 # Every layout's steps run in turn, each on the routed netlist and DEF of its
 # own layout, and every step runs whatever failed before it.

@@ -1,10 +1,10 @@
 # REGISTER-FILE TESTBENCH
 # The derivative's RTL through every run of the testbench, with coverage and
-# mutants, as bench does for the base. Its shaper, wrapper and window sum are
-# files of their own, so the base's runs do not reach them.
+# mutants, as bench does for the base. Its shaper, with the window sum, and its
+# memory wrapper are files of their own, so the base's runs do not reach them.
 .PHONY: regfile-bench
 regfile-bench: bench-taps
-	signoff run $(REGFILE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/regfile_bench -j $(THREADS)
+	$(call bench_run,$(REGFILE_CONFIG),$(BUILD)/signoff/regfile_bench)
 
 # REGISTER-FILE PORT TEST
 REGFILE_PORTS_DIR := $(BUILD)/regfile/ports
