@@ -75,3 +75,4 @@ g011,9a4666d,signoff,37.5,0,270.0,5.9,0,0,7450.9,50982,4.2,"SIGNOFF PASS with --
 s012,39e65dd (release 1.5),signoff,,,,,0,0,,,,"make signoff --release -j 12 from a clean clone beside the lock with an empty HOME: SIGNOFF PASS on all six layouts with release true, record passed on all six, 41 steps, 126 min 51 s; DEFs 9aa72156 e549b8d5 6423d341 1b73473f de985daa 113685f5"
 g012,8da10e3 sign-off --only lock design bench coverage mutants on the derivative's RTL (the command of make regfile-bench) -j 8,rtl,,,,,,,,,,"partial; all five passed; 10 runs BENCH PASS; lines 393 of 393, branches 125 of 125; mutants 29 of 30 and 19 of 20, survivors 17 and 106; 103 s"
 g013,8da10e3 with a scratch copy of the derivative's shaper whose saturation test reads value[16] != value[16]; sign-off --only design bench -j 8,rtl,,,,,,,,,,"bad input, not kept: bench failed on test=extreme alone (dac_i lane 1 is 1596 where -2048 is expected, 600 errors), the other nine runs passed"
+g014,42296dd make regfile-bench THREADS=8 (after the bench targets share one definition),rtl,,,,,,,,,,"partial; all five passed, figures as g012; 93 s for mutants"
