@@ -109,7 +109,8 @@ a shaper with one gate on both clock pins, which
        port as -2,048.
      - moderate
      - The window sum and the skew FIR output saturate to 16 bits.
-     - +test=extreme
+     - +test=extreme, on the register-file derivative's own shaper too
+       (``make regfile-bench``)
    * - R10
      - One holding register cannot carry a full-rate burst across a second
        read slot, where three words need two places.
